@@ -551,6 +551,21 @@ A slice's boundary registers must keep passing grants and credits while it sleep
 A synchronous reset reaches only a flop whose clock runs, so the core clock gates are all held open while core reset is asserted.
 Without that, a slice asleep at the reset would keep its old issued counts while the merge's counts reset, and the merge could hold a grant forever afterwards.
 
+Core clock tree
+~~~~~~~~~~~~~~~
+
+The top's sinks lie in three bands with the slice rows between them, so one tree over all of them crosses the slice rows back and forth.
+The top therefore builds the core clock in three parts.
+
+- A trunk of three buffers on the clock pin's column: one in the south band beside the pin, one in the spine and one in the north band, each driving the next.
+- Taps by band and kind: the north band's free-running registers, its clock gates, the spine's free-running registers, its clock gates, and the eight slice clock pins, which face the spine.
+  Each tap hangs from its band's trunk buffer, and the tree builder builds a tree below each tap and each clock gate with more than eight sinks, and nothing above them.
+- A balance step after the tree: every group of registers (those on one leaf buffer, or on a gate or tap directly) is brought to the latest group's mean arrival at SS by buffers ahead of its tap, gate or leaf, a tap taking what all groups below it need.
+  A slice counts as its pin's arrival plus 214 ps, the middle of its own insertion delay in its slow view (185 to 243 ps).
+
+The latest groups are the SRAMs', which sit behind two gates (the lane's and their own), so every other group is delayed up to theirs.
+The flow scripts are ``flow/top/clock_trunk.tcl`` and ``flow/top/clock_balance.tcl``; the figures of the first full pass are in the run records.
+
 Memories and test
 -----------------
 

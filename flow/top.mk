@@ -93,7 +93,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 top-dp: $(TOP_RESULTS)/3_place.odb
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/common/post_cts.tcl \
-	flow/dft/scan_reorder.tcl flow/dft/scan_procs.tcl
+	flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/dft/scan_reorder.tcl flow/dft/scan_procs.tcl
 	$(TOP_ORFS) do-cts
 
 top-cts: $(TOP_RESULTS)/4_cts.odb
@@ -103,8 +103,17 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
+# Detailed routing is most of the run, so it takes more threads than the other stages, with the count still
+# fixed so that runs repeat.
+TOP_ROUTE_THREADS ?= 12
+TOP_ORFS_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+	WORK_HOME=$(TOP_WORK) \
+	NUM_CORES=$(TOP_ROUTE_THREADS) \
+	DONT_USE_CELLS='$(TOP_DONT_USE)'
+
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-route: $(TOP_RESULTS)/5_route.odb
 

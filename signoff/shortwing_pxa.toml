@@ -38,6 +38,8 @@ name = "pxa_slice"
 lef = "$slice_views/pxa_slice.lef"
 gds = "build/pxa_slice/results/asap7/pxa_slice/base/6_final.gds"
 lib = { slow = "$slice_views/pxa_slice_slow.lib", typical = "$slice_views/pxa_slice_typ.lib", fast = "$slice_views/pxa_slice_fast.lib" }
+# The slice's own whole run, as make signoff writes it
+report = "build/signoff_runs/pxa_slice/report.json"
 
 # The kit's model ORs writes into the array, so simulation uses one with true writes.
 [[macro]]

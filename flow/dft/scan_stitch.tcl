@@ -263,6 +263,11 @@ foreach {chain members} $segments {
   foreach {clock distance} [lsort -integer -stride 2 -index 1 $nearest] {
     lappend clocks $clock
   }
+  # The scan_in ports are timed against DFT_FIRST_CLOCK, and the at-speed modes bound a port's path only into
+  # that clock's flops, so its run comes first and every change of clock is through a lockup latch.
+  if {[info exists ::env(DFT_FIRST_CLOCK)] && [set first [lsearch -exact $clocks $::env(DFT_FIRST_CLOCK)]] > 0} {
+    set clocks [linsert [lreplace $clocks $first $first] 0 $::env(DFT_FIRST_CLOCK)]
+  }
   set order {}
   foreach clock $clocks {
     set run {}

@@ -65,9 +65,15 @@ export MACRO_ROWS_HALO_Y = 2
 
 # Placement
 export PLACE_DENSITY = 0.50
+# One site either side of every cell from detailed placement on. Run 015's global-routed top held 10 um bins at
+# up to 91% cell area in the spine and in lanes 1 and 2, where repair and hold buffers had gathered, and its
+# first detailed-route pass took 81 minutes with 32,627 violations, mostly on M2 and M3.
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # Scan chains by placement, one top segment ahead of each slice chain, evened out against the slice's own lengths
 export POST_GLOBAL_PLACE_TCL = $(FLOW_TOP)/global_place_hook.tcl
+# The scan_in ports are timed against core_clk, so each chain takes its core_clk flops first.
+export DFT_FIRST_CLOCK = core_clk
 export DFT_BLOCK_SCAN = pxa_slice=$(PROJECT_ROOT)/build/dft/pxa_slice/scan.json
 
 # Clock tree and repair
@@ -80,6 +86,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_TOP)/post_cts.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+# clock_balance.tcl counts a slice's registers at its clock pin's arrival plus this much: the midpoint of the
+# slice's own insertion delay in its slow view, 185 to 243 ps (run 008).
+export CLOCK_SLICE_LATENCY = 214
+# Clock gates with at most this many sinks get no tree of their own (clock_trunk.tcl)
+export CLOCK_GATE_DIRECT_SINKS = 8
+
+# Routing
+# The router's passes are bounded, so that a run that does not converge still ends with a database whose
+# remaining violations the sign-off run counts. The slice converged in 8 passes.
+export DETAILED_ROUTE_END_ITERATION = 24
 
 # Layout
 export ADDITIONAL_GDS = $(SLICE_FINAL)/6_final.gds

@@ -1,3 +1,14 @@
-# After the tree: scan chains by clock leaf, then the repair that the slice uses too
+# After the tree: the core clock's taps and gates balanced, scan chains by clock leaf, then the repair that
+# the slice uses too
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+source $::env(FLOW_TOP)/clock_balance.tcl
 source $::env(PROJECT_ROOT)/flow/dft/scan_reorder.tcl
+
+# The hold misses that the repair below starts from, one line per endpoint, for the run records
+source $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+report_checks -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 -format end \
+  > $::env(REPORTS_DIR)/4_hold_before_repair.rpt
+
 source $::env(FLOW_COMMON)/post_cts.tcl
