@@ -105,7 +105,7 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
 # Detailed routing is most of the run, so it takes more threads than the other stages, with the count still
 # fixed so that runs repeat.
-TOP_ROUTE_THREADS ?= 12
+TOP_ROUTE_THREADS ?= 14
 TOP_ORFS_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 	WORK_HOME=$(TOP_WORK) \

@@ -1,6 +1,8 @@
 # Shortwing-PXA top level
 include = "signoff/shortwing_pxa.limits.toml"
 design = "designs/shortwing_pxa.json"
+# 261,000 cells flat: every tool's time-out is stretched
+patience = 4
 
 # The slice's views; an early run can point at an abstract of its latest database with -D slice_views=...
 [vars]

@@ -94,8 +94,9 @@ export CLOCK_GATE_DIRECT_SINKS = 8
 
 # Routing
 # The router's passes are bounded, so that a run that does not converge still ends with a database whose
-# remaining violations the sign-off run counts. The slice converged in 8 passes.
-export DETAILED_ROUTE_END_ITERATION = 24
+# remaining violations the sign-off run counts. The slice converged in 8 passes; the top's first pass alone
+# took 81 minutes in run 015 and about 70 in run 016, so the first full pass stops after it.
+export DETAILED_ROUTE_END_ITERATION = 1
 
 # Layout
 export ADDITIONAL_GDS = $(SLICE_FINAL)/6_final.gds
