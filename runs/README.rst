@@ -151,3 +151,14 @@ Each run has a short record beside this file.
      - 32,627 (router, first pass)
      - 7,835 standard cells (51,204 cells) at global route
      - ``013-top-route``
+   * - 016
+     - 48f4d8e (route: 6e36663)
+     - top
+     - global route, 0 overflow; detailed route stopped in its second pass (first pass 33,062 violations)
+     - +0.010 at global route
+     - 0
+     - met with its 10 ps margin at global route (flow SDC)
+     - 0
+     - 33,062 (router, first pass)
+     - 7,536 standard cells (46,856 cells) at global route
+     - ``014-top-clock-trunk``

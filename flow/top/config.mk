@@ -95,7 +95,8 @@ export CLOCK_GATE_DIRECT_SINKS = 8
 # Routing
 # The router's passes are bounded, so that a run that does not converge still ends with a database whose
 # remaining violations the sign-off run counts. The slice converged in 8 passes; the top's first pass alone
-# took 81 minutes in run 015 and about 70 in run 016, so the first full pass stops after it.
+# took 81 minutes in run 015 and 76 in run 016, so the first full pass stops after the router's passes 0 and 1
+# (the count is the last pass's index).
 export DETAILED_ROUTE_END_ITERATION = 1
 
 # Layout
