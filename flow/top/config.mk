@@ -95,9 +95,10 @@ export CLOCK_GATE_DIRECT_SINKS = 8
 # Routing
 # The router's passes are bounded, so that a run that does not converge still ends with a database whose
 # remaining violations the sign-off run counts. The slice converged in 8 passes; the top's first pass alone
-# took 81 minutes in run 015 and 76 in run 016, so the first full pass stops after the router's passes 0 and 1
-# (the count is the last pass's index).
-export DETAILED_ROUTE_END_ITERATION = 1
+# took 81 minutes in run 015 and 76 in run 016, whose second pass was a fifth done after 28 minutes more, so
+# the first full pass stops after the router's first pass (the count is the last pass's index) and writes the
+# router's violation report with the database.
+export DETAILED_ROUTE_END_ITERATION = 0
 
 # Layout
 export ADDITIONAL_GDS = $(SLICE_FINAL)/6_final.gds
