@@ -45,9 +45,10 @@ $(SLICE_PLACED_VIEWS)/pxa_slice.lef: $(SLICE_ABSTRACT_ODB)
 	$(SLICE_PLACED_ABSTRACT) run CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow
 
 # Synthesis and scan swap
-# ORFS takes its copy of the SDC at synthesis, so the constraints count as synthesis inputs.
+# ORFS takes its copy of the SDC at synthesis, so the flow's constraints count as synthesis inputs. The mode
+# constraints are read only by sign-off, the checks and the views.
 TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/shortwing_pxa.json"))["files"]))')
-TOP_SDC = $(wildcard flow/sdc/shortwing_pxa_*.sdc)
+TOP_SDC = $(addprefix flow/sdc/shortwing_pxa_,flow.sdc common.sdc register_port.sdc)
 TOP_SYNTH_INPUTS = $(TOP_RTL) designs/shortwing_pxa.json $(TOP_SDC) flow/top/synth_canonicalize.tcl \
 	flow/common/synth_canonicalize.tcl flow/common/pxa_clock_gate_icg.v flow/common/scan_swap.tcl
 

@@ -62,6 +62,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latches, which keep a bit for half a cycle where a chain crosses a clock or enters a slice"
 
+# Registers are 32 bits wide and word aligned
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "reg_addr is a byte address and the interface ignores its bits 1:0"
+
 # Resets
 [[crossing]]
 scheme = "reset"
@@ -69,15 +75,18 @@ from = ["core_rst_n", "reg_rst_n"]
 reason = "asserted asynchronously and released through a two-flop reset synchronizer in its own domain"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_core_reset_sync/rst_out_n*"]
-to = ["u_reg_port/u_core_ready_sync/*"]
-reason = "the synchronized core reset clears the register port's core-ready flag at once and is released through a reset synchronizer on reg_clk"
-
-[[crossing]]
 scheme = "other"
 from = ["trst_n"]
 reason = "IEEE 1149.1 resets the TAP flops directly; trst_n is released with TMS high, so the controller stays in Test-Logic-Reset and no TAP flop changes on the release"
+
+# Scan
+# Two top segments end on reg_clk flops, so their lockup latch runs on reg_clk and hands the bit to the slice
+# chain on core_clk.
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+to = ["u_slice*.scan_in"]
+reason = "scan shift path only: the slice's scan flops take scan_in only while scan_en is 1, and shift mode times the latch to the slice as one tester clock"
 
 # Register port handshake
 [[crossing]]

@@ -7,3 +7,9 @@ source flow/sdc/shortwing_pxa_register_port.sdc
 # tester does not sample scan_out, so the shift budgets on both ports do not apply here.
 set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
+
+# Slice scan inputs
+# Each top segment enters its slice through a lockup latch that opens on the low phase. The slice's scan flops
+# take scan_in only while scan_en is 1, which no at-speed mode allows (the slice's own rtl proof compares its
+# netlist with scan_en at 0), so the half-period setup is timed in shift alone. Hold stays.
+set_false_path -setup -to [get_pins {u_slice*/scan_in[*]}]
