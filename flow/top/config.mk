@@ -69,6 +69,10 @@ export PLACE_DENSITY = 0.50
 # up to 91% cell area in the spine and in lanes 1 and 2, where repair and hold buffers had gathered, and its
 # first detailed-route pass took 81 minutes with 32,627 violations, mostly on M2 and M3.
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+# Global placement pads by the same site, so that legalization does not pack the spine's middle past the density
+# that global placement planned. Run 018 without it left 87% cell area in the spine's densest bins and 33,062
+# first-pass violations, 81% of them there; run 019 with it read 72% and 24,523.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 
 # Scan chains by placement, one top segment ahead of each slice chain, evened out against the slice's own lengths
 export POST_GLOBAL_PLACE_TCL = $(FLOW_TOP)/global_place_hook.tcl
