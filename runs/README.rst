@@ -162,3 +162,25 @@ Each run has a short record beside this file.
      - 33,062 (router, first pass)
      - 7,536 standard cells (46,856 cells) at global route
      - ``014-top-clock-trunk``
+   * - 018
+     - 41941de (sign-off settings: 0ef0dd1)
+     - top
+     - routed (router's first pass only), streamed, hand-off views, whole sign-off run in all five modes
+     - -121.5 (sign-off, func, extracted)
+     - -793.9
+     - -10.9 (FF, func); -314.7 (SS, shift)
+     - 0
+     - 33,062 (router, first pass)
+     - 7,536 standard cells (46,856 cells)
+     - ``015-top-routed-signoff``
+   * - 019
+     - 41941de with ``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1``
+     - top
+     - routed (router's first pass only), streamed; not signed off
+     - -26.8 at global route (flow SDC)
+     - -26.8
+     - met with its 10 ps margin at global route (flow SDC)
+     - 0
+     - 24,523 (router, first pass)
+     - 7,609 standard cells (47,315 cells) at global route
+     - ``015-top-routed-signoff``

@@ -5,11 +5,11 @@ Raster is spread over the dies, so the quads for one screen tile can come from a
 It is one top level, `shortwing_pxa`, with the link ports, eight 256x64 SRAMs for the pending queues, the crossbar, the grant merge and control and test, around eight copies of one hardened partition, the ordering slice `pxa_slice`.
 It targets ASAP7 at 1.0 GHz.
 
-**The design is not signed off.** The slice `pxa_slice` is signed off: a whole `signoff` run on its routed layout ends in `SIGNOFF PASS` (`runs/008`, and again at 48f4d8e into `build/signoff_runs/pxa_slice`). The top level is placed with scan, through its own clock trunk and global route with no overflow (run 016); its detailed route did not converge in the time it had, so it has no GDS, and its sign-off runs, its clock skew across the hierarchy and its idle power are open (see below).
+**The design is not signed off.** The slice `pxa_slice` is signed off: a whole `signoff` run on its routed layout ends in `SIGNOFF PASS` (`runs/008`, and again on run 018's rebuild of it at 41941de). The top level is routed and streamed with its hand-off views (run 018), and a whole `signoff` run has judged it in all five modes, but its router stops after its first pass and leaves 33,062 violations, so LVS, DRC and routing fail, and timing, slew and skew miss by the figures below (`runs/015`).
 
 The RTL is frozen at d159627 (see the specification, "RTL freeze"): from there on, an RTL change needs a reason from a report, a review finding or a failing test.
 
-![Top level after global route, run 016: slices blue, SRAMs red, standard cells green](doc/images/top_global_routed.png)
+![Top level after the router's first pass, run 018, with its remaining violations as white crosses over the spine and the lanes; the picture is the routing view of the flow's final report (`make top-finish`)](doc/images/top_routed.png)
 
 ## Targets and results
 
@@ -21,26 +21,26 @@ SS is the slow corner (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Throughput, tiles spread, batches of 16 | at least 3.95 grants per cycle | 3.961 | bench `workload` (a6f27ef) |
 | Request to grant without contention | at most 10 cycles | 9, checked exactly | bench `latency` (a6f27ef) |
 | Bench runs | all pass | 12 of 12 on the RTL, both levels | `signoff --only lock,design,bench` (a6f27ef) |
-| Bench on netlists | all pass | 12 of 12 on the slice's synthesized and final netlists | `signoff` gatesim on the slice (`runs/008`) |
+| Bench on netlists | all pass | 12 of 12 on the slice's synthesized and final netlists; every bench run on the top's synthesized and final netlists (`gatesim`, 24 items) | `signoff` gatesim on the slice (`runs/008`) and on run 018 (`runs/015`) |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `signoff --only mutants` (a6f27ef) |
 | Coverage | 90% of lines and branches | 568 of 568 lines, 270 of 270 branches | `signoff --only coverage` (a6f27ef) |
 | Slice size | planned 25,000 cells | 25,210 synthesized at `RESIDENT_CONTEXTS` = 24 | `runs/001` (a09dfed) |
-| Top size | planned 16,000 cells | 36,310 synthesized (slices and SRAMs as macros); 46,856 standard cells (7,536 um2) and 3,724 tap cells at global route in run 016, of them 1,303 clock balance buffers and the 5,155 hold buffers that the repairs inserted (run 014: 51,204 cells with 8,206 hold buffers) | `signoff --only size` passes (8c5dee1); run 016 (`runs/014`) |
-| Whole block | about 216,000 cells | 261,164 standard cells after the top's clock tree (8 x 26,245 routed slice + 51,204) | `make slvt-share` on run 014 and run 007 |
+| Top size | planned 16,000 cells | 36,310 synthesized (slices and SRAMs as macros); 46,856 standard cells (7,536 um2) routed in run 018, of them 1,303 clock balance buffers and 5,155 hold buffers | `signoff --only size` passes (8c5dee1); run 018 (`runs/015`) |
+| Whole block | about 216,000 cells | 256,816 standard cells routed (8 x 26,245 slice + 46,856 top) | `make slvt-share` on run 018 |
 | Slice outline | 58% utilization, aspect at most 1.3 | 57.7%, 66.9 x 83.2 um, 1.24 | `runs/004` (a09dfed) |
 | Block outline | aspect at most 1.5, channels at most 10 um | 307.96 x 281.34 um, 1.095; channels 9.86 um | `make floorplan-check` on run 014 (`runs/013`) |
 | Top placed timing (trial goal) | WNS no worse than -50 ps at SS | +58.4 ps, TNS 0 (run 014, with the flow's setup repair run in memory); run 009 read -170.9 ps before that repair and +1.9 ps after | `make top-timing` (`runs/009`, `runs/013`) |
 | Core clock 1.0 GHz, slice | setup and hold met in every mode, SS and FF, extracted | setup +86.1 ps (SS), hold +2.8 ps (FF); `SIGNOFF PASS` | `runs/008` (2746e8c) |
 | Slice clock skew and slew | skew within the hierarchy's 100 ps, slew at most 60 ps | 25.0 ps skew, 24.7 ps slew, 250 ps latency | `runs/008` |
-| Core clock 1.0 GHz, top | setup and hold met in every mode, SS and FF, extracted | not routed; at global route setup +0.010 ps and hold met with its 10 ps margin (flow SDC, global-route parasitics): **open** | run 016 (`runs/014`) |
-| Core skew across the hierarchy | at most 100 ps | 180.4 ps (SS) and 165.2 ps (FF) on run 016's tree, placement parasitics at the platform's clock wire estimate (run 014's tree: 510.3 and 479.8 ps): **missed** | `make -f flow/checks.mk clock-skew` at 48f4d8e (`runs/014`) |
-| SLVT share | at most 32% of cells | 23.6% slice, 10.3% top, 21.0% overall | `make slvt-share` on runs 007 and 014 |
-| Scan chains | 32, longest within 3% of mean | 32 chains of 900 and 901 flops with 34 lockup latches (top segments ahead of the slices' 4 x 604-605) | top flow, `runs/011` |
-| Four-state reset | no control output unknown after reset | none unknown, on the RTL and on the synthesized netlists | `make reset-xcheck` on d159627 (run 014's netlist) |
-| Static IR drop | 3% per rail at 1.25 x virus load, top plus slice | slice alone 0.69% VDD, 0.60% VSS (typical); top not measured | `make ir-drop` (517744d) |
+| Core clock 1.0 GHz, top | setup and hold met in every mode, SS and FF, extracted | run 018: setup -60.1 ps (SS) on the grant merge's clock gate enable (6 endpoints), output setup -60.2 ps (2 endpoints), hold -10.9 ps (FF, 2 endpoints), shift hold -314.7 ps on the register port's crossing (45 endpoints): **missed** | `signoff --only structure,crossings,slack,...` on run 018 at 0ef0dd1 (`runs/015`) |
+| Core skew across the hierarchy | at most 100 ps | 134.9 ps (SS) and 121.5 ps (FF) on run 018's routed tree, extracted (run 016's tree on placement parasitics: 180.4 and 165.2 ps): **missed** | `make -f flow/checks.mk clock-skew` on run 018 (`runs/015`) |
+| SLVT share | at most 32% of cells | 23.6% slice, 11.3% top, 21.3% overall | `make slvt-share` on run 018 |
+| Scan chains | 32, longest within 3% of mean | 32 chains of 900 and 901 flops with 34 lockup latches (top segments ahead of the slices' 4 x 604-605); all 32 shift through the final netlists, and the broken case fails on exactly its two chains | `make top-scan-sim`, `make top-scan-broken` on run 018 |
+| Four-state reset | no control output unknown after reset | none unknown, on the RTL and on the synthesized netlists | `make reset-xcheck` on run 018's netlists |
+| Static IR drop | 3% per rail at 1.25 x virus load, top plus slice | VDD 17.12 mV (2.45%), VSS 22.59 mV (3.23%) at u_slice2, of which 4.23 mV inside the slice: **missed on VSS**; sign-off's own drop at the workload 1.36% | `make ir-drop` and `signoff` `ir` on run 018 |
 | Idle standard-cell power | at most 15% of the workload's | 25.1% on the routed slices alone (16.02 of 63.79 mW, typical): **missed** | `make idle-power` (517744d) |
 | MBIST through the TAP on the netlist | passes | passes on the synthesized netlists of both levels; final top netlist not yet built | `make mbist-netlist` (517744d) |
-| DRC, LVS, antennas | clean | slice: 0 in judged rules, LVS clean, no antenna violation; top: not streamed; its router's first pass left 33,062 violations (run 016) | `runs/008`; `runs/014`; open |
+| DRC, LVS, antennas | clean | slice: 0 in judged rules, LVS clean, no antenna violation; top: the router's first pass leaves 33,062 violations (run 018), LVS finds 1,601 shorts; run 019 leaves 24,523: **open** | `runs/008`; `runs/015` |
 
 ## Closed and open
 
@@ -49,21 +49,25 @@ Closed at this commit:
 * Specification, interface and design review, with the six link rules and the takeover hold by the record of grants still away; the review table names a passing run for every serious finding.
 * Murphi models of the link protocol and the slice pipeline, both on the RTL's takeover-hold rule (`make model`, about 7 minutes on one core), each shown to catch its fault variants.
 * The whole RTL at full size, frozen at d159627. The grant merge registers each FIFO's readiness a cycle ahead and reads the egress data in a cycle of its own, which took the top's placed timing from -394 ps to within the trial goal (uncontended latency 9 of 10 cycles).
-* The self-checking testbench with its reference model: twelve runs pass on the RTL and on the slice's netlists; mutants and coverage pass their bars and run in CI.
-* The slice: routed, finished and streamed, its views written one corner per session (`make slice-abstract`), its hand-off folder built by `make slice-handoff`, and a whole `signoff` run ending in `SIGNOFF PASS`.
-* Scan at the top in its own flow: flops swapped by query (TAP and reset synchronizers kept plain, with their reasons in the configuration), 32 placement-ordered chains with lockup latches, reordered by clock leaf after the tree; scan and MBIST descriptions built by make (`make top-scan`, `make mbist-description`).
+* The self-checking testbench with its reference model: twelve runs pass on the RTL and on both levels' netlists; mutants and coverage pass their bars at both levels and run in CI.
+* The slice: routed, finished and streamed, its views written one corner per session (`make slice-abstract`), its hand-off folder built by `make slice-handoff`, and a whole `signoff` run ending in `SIGNOFF PASS`, again on the rebuild of run 018.
+* Both levels build from a clean checkout to GDS with their hand-off folders (`make slice-handoff`, then `make top-dp top-cts top-grt top-route top-finish top-handoff`): run 018 took 3 hours 10 minutes on 15 cores, slice first (`runs/015`).
+* A whole `signoff` run on the routed top in all five modes (run 018). `gatesim` (every bench run on the final netlist), `mutants`, `coverage`, `ir`, `power`, `placement`, `grid`, `macros`, `parasitics`, `corners`, `exceptions` and `sdc` pass, and with the settings of 0ef0dd1 so do `structure` and `crossings`.
+* Scan at the top in its own flow: flops swapped by query (TAP and reset synchronizers kept plain, with their reasons in the configuration), 32 placement-ordered chains with lockup latches, reordered by clock leaf after the tree; scan and MBIST descriptions built by make; every chain shifts through the final netlists of both levels.
 * Own checks for what `signoff` does not measure, each seen to fail on its bad case: four-state reset, SLVT share, skew across the hierarchy, flat timing, floorplan targets, IR drop, idle power, MBIST on the netlist, and the MBIST description's consistency with the interface.
-* The top's core clock in three parts (specification, "Core clock tree"): a trunk of our own with taps by band and kind, the tree builder below the taps and gates only, and a balance step after it (`flow/top/clock_trunk.tcl`, `flow/top/clock_balance.tcl`). On run 016 it took the skew across the hierarchy from 510.3 to 180.4 ps at SS and the hold buffers after the tree from 8,206 to 4,916 (`runs/014`).
-* Each chain takes its `core_clk` flops first, so no chain head crosses into `reg_clk` unbounded: the early sign-off run on run 016's global route passes `constrained` (40 of 40 items).
+* The top's core clock in three parts (specification, "Core clock tree"): a trunk of our own with taps by band and kind, the tree builder below the taps and gates only, and a balance step after it. Routed and extracted, it reaches all registers of the hierarchy over 134.9 ps at SS, where the stock tree had given 510 ps on placement parasitics.
 
 Open:
 
-* The top is not routed. Run 016 is placed with scan, through its clock trunk and tree (setup and hold met by the flow's repair) and through global route with no overflow (845,853 um), but its detailed route did not converge in the time it had: the router's first pass took 76 minutes with 14 threads and left 33,062 violations, mostly end-of-line keep-out, shorts and spacing on M2 to M4, and its second pass was a fifth done after 28 minutes, so the run was stopped (`runs/014`). With 3,000 fewer hold buffers than run 015 the count hardly moved, so hold buffers are not the cause; where the violations lie is not yet measured, because the router writes its report only at the end. The top's GDS, hand-off views (`make top-handoff`), whole sign-off runs and every check that needs the final database are open, each with its row in `signoff/pending`.
-* Core clock skew across the hierarchy is missed: 180.4 ps at SS and 165.2 ps at FF on run 016's tree (placement parasitics, the platform's clock wire estimate), against 100 ps. The balance step evens the groups out on the M5 wire estimate that the tree is built against (group means 552 to 581 ps, registers 520 to 604 ps at SS); on the platform's heavier estimate the four outer slices, whose clock runs some 130 um from the slice tap, come about 145 ps after the inner four. Which estimate the routed clock follows is settled only by extraction, and the balance is then to be redone against it.
-* Weaknesses of the clock balance, found by reasoning and by run 016's reports: its 1,303 buffers sit below the taps, on branches that two registers do not share, so the 5% derates cost the paths between groups more than on a tree of common trunks (each link port input bit needs two or three hold buffers against its 0 ps budget); they toggle every cycle, so they add to the idle power, which was not measured on this tree; and the targets come from one wire estimate (above).
+* The top's detailed route. The router stops after its first pass so that every run ends with a database; run 018 left 33,062 violations, 81% of them in the spine's middle, where legalization had packed cells to 87% of the area around the grant merge and crossbar, and the spine's guides asked for every M2 and M3 track. Padding cells in global placement as in detailed placement (run 019) took the densest bin to 72% and the violations to 24,523, and is in the configuration from 82d8efc; the spine still needs more room or less logic per track before the router can converge. LVS (1,601 shorts), DRC and the routing check fail on these violations.
+* Top timing, extracted: setup -60.1 ps at SS on the grant merge's clock gate enable, which is an OR over the FIFOs' state at a gate clocked some 300 ps before its registers; output setup -60.2 ps on two link outputs; hold -10.9 ps at FF on two scan inputs; and hold -314.7 ps in shift on the register port's crossing, which shift mode times as one clock. Flat timing across the hierarchy reads the same misses, so the slices add none of their own.
+* Slew: 282 pins over 320 ps at SS (two spine-to-north nets on BUFx2 drivers, lockup latches far from the slice pins they feed) and 355 clock pins over 60 ps at TT. These want an ECO on the routed database (`make top-eco`, not yet run).
+* Core clock skew across the hierarchy: 134.9 ps at SS and 121.5 ps at FF, extracted, against 100 ps. The latest sink is a lockup latch and the earliest slice 2; the top's own registers spread 129.5 ps. The balance step works on the tree builder's M5 wire estimate, and is to be redone against extracted delays.
+* Weaknesses of the clock balance, found by reasoning and by run 016's reports: its 1,303 buffers sit below the taps, on branches that two registers do not share, so the 5% derates cost the paths between groups more than on a tree of common trunks; they toggle every cycle, so they add to the idle power; and the targets come from one wire estimate (above).
+* The equivalence checks (`equiv`, `rtl`) find the 32 slice scan inputs rewired by the stitch, which the configuration's inserted list, made of ports, does not cover; `rtl` also leaves 7 grant merge registers undecided beside them.
 * Idle standard-cell power is 25.1% of the workload's on the routed slices alone, against 15%. The slices' free-running input and grant registers and their clock tree set it; gating their data bits by their own valid bits is the expected fix and needs the slice to be implemented again (specification, Power).
-* The slice's fast-corner hold margin is thin (+2.8 ps); flat timing across the hierarchy, which may read it 4 to 6 ps worse, waits for the routed top.
-* IR drop of the top at 1.25 x the virus load, MBIST and the scan shift simulation on the top's final netlist wait for the routed top. The bench's virus run has all four ports granting in 971 of its 1,656 cycles, so it is lighter than "all ports full".
+* The slice's fast-corner hold margin is thin (+2.8 ps), though flat timing on run 018 shows no hold miss inside the slices.
+* The bench's virus run has all four ports granting in 971 of its 1,656 cycles, so it is lighter than "all ports full".
 * Two mutants survive within the bars: a term of the slice's clock-gate enable (`credit_away`), which no port-level test distinguishes, and the reset term of a lane's queue gate, which changes power only.
 * Top synthesis gives 36,310 standard cells against the planned 16,000 (spine registers and 128 grant FIFO entries); `signoff`'s size check passes it.
 
