@@ -98,12 +98,14 @@ Sign-off of run 018
 ``signoff run signoff/shortwing_pxa.toml --record`` on run 018's final database, with 5 jobs, ran every check in all five modes.
 The failures by class, with the figures that the pending list carries:
 
-- Routing and layout: the router's remaining violations show in ``routing``, ``drc`` and ``lvs`` (1,601 shorts, among them VDD to VSS).
+- Routing and layout: the router's remaining violations show in ``routing``, ``drc`` (3,032 markers in 20 of the deck's rules, most on M4 and V4 to V6) and ``lvs`` (1,601 shorts, among them VDD to VSS).
 - Timing (extracted, SS and FF): setup -121.5 ps in func, capture and mbist on 15 endpoints, the worst five of them lockup latches into the scan inputs of slices 2 and 0, which only shift uses; output setup -60.2 ps (``dd0_gnt_data[7]``, 2 endpoints); hold -10.9 ps at FF on 2 endpoints, the worst a scan input in lane 0; hold -314.7 ps in shift on 45 endpoints, the worst of them the register port's crossing into ``u_csr`` (``access_wdata`` to ``wdata``, ``access_request`` to its synchronizer), which shift mode times as one clock with core_clk some 300 ps behind reg_clk.
+- Clocks: clock-pin slew up to 248 ps at TT (limit 60) on 355 of 9,597 pins, the worst on a lockup latch.
 - Electrical: 282 pins over the 320 ps slew limit at SS. The worst are two nets from the spine to the north band, each driven by a ``BUFx2`` over 120 um, which the router stretched to 245 um.
 - Logic: the reg_clk lockup latches into two slices and the byte address's bits 1:0 were not listed; ``equiv`` and ``rtl`` find the slices' scan inputs rewired by the stitch; the reset entry for the core-ready synchronizer matched nothing, since the final netlist's reset crossing from ``core_rst_n`` already covers it.
 
-``gatesim`` (every bench run on the final netlist), ``ir``, ``power``, ``clocks``, ``parasitics``, ``corners``, ``macros``, ``grid`` and ``placement`` pass.
+``gatesim`` (every bench run on the final netlist), ``bench``, ``mutants``, ``coverage``, ``ir`` (1.36% at the workload), ``power`` (75.0 mW), ``parasitics``, ``corners``, ``macros``, ``grid``, ``placement``, ``exceptions`` and ``sdc`` pass, and the run took 1 hour 52 minutes with 5 jobs, most of it in ``drc``.
+The verdict line reads ``SIGNOFF FAIL``, because the pending list of run 016 still held rows for checks that now pass; the list is rewritten to this run's misses.
 Commit 0ef0dd1 lists the lockups and the address bits, drops the reset entry and times the slice scan inputs for setup in shift alone, as the flow's constraints already did; each has its reason in the configuration or the constraints.
 The whole run read the constraints as each check started, so its last checks (``exceptions``, ``constrained``, ``sdc``) saw that first exception, which also cut the two reg_clk lockups' crossing bound in tap mode.
 db1b577 limits the exception to paths from ``core_clk``, and 82d8efc names the pins as a through point so that flat timing takes it too.
@@ -134,6 +136,14 @@ Own checks on run 018
    * - ``make reset-xcheck``
      - passes on the RTL and the synthesized netlists
 
+   * - ``make -f flow/checks.mk flat-timing`` (82d8efc's constraints)
+     - setup -60.1 ps at SS in func, capture, mbist and tap, hold -10.9 ps at FF, shift hold -314.7 ps at SS: the top's own misses, none added inside the slices
+   * - ``make -f flow/checks.mk ir-drop``
+     - at 1.25 x the virus load, VDD 17.12 mV (2.45%) and VSS 22.59 mV (3.23%, over 21 mV) at ``u_slice2``, of which 4.23 mV inside the slice
+   * - ``make -f flow/checks.mk idle-power``
+     - idle is 34.2% of the workload's standard-cell power (29.57 of 86.42 mW, typical): slices 16.08 of 64.29 mW, top 13.48 of 22.13 mW
+
 The skew's latest register is a lockup latch (``scan_lockup_25``, 628.7 ps at SS) and its earliest are in slice 2 (493.8 ps); the top's own registers spread 129.5 ps.
 
-Not run on run 018: flat timing with the constraints of 0ef0dd1, IR drop, idle power and MBIST on the final netlists.
+``make -f flow/checks.mk mbist-netlist`` passes on the final netlists of both levels (MBIST status done 2,900 ns after the start bit, no fail flag).
+The ECO stage (``make top-eco``) was not run.

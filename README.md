@@ -38,8 +38,8 @@ SS is the slow corner (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Scan chains | 32, longest within 3% of mean | 32 chains of 900 and 901 flops with 34 lockup latches (top segments ahead of the slices' 4 x 604-605); all 32 shift through the final netlists, and the broken case fails on exactly its two chains | `make top-scan-sim`, `make top-scan-broken` on run 018 |
 | Four-state reset | no control output unknown after reset | none unknown, on the RTL and on the synthesized netlists | `make reset-xcheck` on run 018's netlists |
 | Static IR drop | 3% per rail at 1.25 x virus load, top plus slice | VDD 17.12 mV (2.45%), VSS 22.59 mV (3.23%) at u_slice2, of which 4.23 mV inside the slice: **missed on VSS**; sign-off's own drop at the workload 1.36% | `make ir-drop` and `signoff` `ir` on run 018 |
-| Idle standard-cell power | at most 15% of the workload's | 25.1% on the routed slices alone (16.02 of 63.79 mW, typical): **missed** | `make idle-power` (517744d) |
-| MBIST through the TAP on the netlist | passes | passes on the synthesized netlists of both levels; final top netlist not yet built | `make mbist-netlist` (517744d) |
+| Idle standard-cell power | at most 15% of the workload's | 34.2% on run 018's final netlists (29.57 of 86.42 mW, typical): slices 25.0%, top 61% (13.48 of 22.13 mW): **missed** | `make idle-power` on run 018 |
+| MBIST through the TAP on the netlist | passes | passes on run 018's final netlists of both levels: done 2,900 ns after the start bit, no fail flag | `make mbist-netlist` on run 018 |
 | DRC, LVS, antennas | clean | slice: 0 in judged rules, LVS clean, no antenna violation; top: the router's first pass leaves 33,062 violations (run 018), LVS finds 1,601 shorts; run 019 leaves 24,523: **open** | `runs/008`; `runs/015` |
 
 ## Closed and open
@@ -65,7 +65,7 @@ Open:
 * Core clock skew across the hierarchy: 134.9 ps at SS and 121.5 ps at FF, extracted, against 100 ps. The latest sink is a lockup latch and the earliest slice 2; the top's own registers spread 129.5 ps. The balance step works on the tree builder's M5 wire estimate, and is to be redone against extracted delays.
 * Weaknesses of the clock balance, found by reasoning and by run 016's reports: its 1,303 buffers sit below the taps, on branches that two registers do not share, so the 5% derates cost the paths between groups more than on a tree of common trunks; they toggle every cycle, so they add to the idle power; and the targets come from one wire estimate (above).
 * The equivalence checks (`equiv`, `rtl`) find the 32 slice scan inputs rewired by the stitch, which the configuration's inserted list, made of ports, does not cover; `rtl` also leaves 7 grant merge registers undecided beside them.
-* Idle standard-cell power is 25.1% of the workload's on the routed slices alone, against 15%. The slices' free-running input and grant registers and their clock tree set it; gating their data bits by their own valid bits is the expected fix and needs the slice to be implemented again (specification, Power).
+* Idle standard-cell power is 34.2% of the workload's on run 018's final netlists, against 15%. In the slices (25.0%) the free-running input and grant registers and their clock tree set it; gating their data bits by their own valid bits is the expected fix and needs the slice to be implemented again (specification, Power). At the top (61%) the free-running registers, the tree and the 1,303 balance buffers keep toggling.
 * The slice's fast-corner hold margin is thin (+2.8 ps), though flat timing on run 018 shows no hold miss inside the slices.
 * The bench's virus run has all four ports granting in 971 of its 1,656 cycles, so it is lighter than "all ports full".
 * Two mutants survive within the bars: a term of the slice's clock-gate enable (`credit_away`), which no port-level test distinguishes, and the reset term of a lane's queue gate, which changes power only.
