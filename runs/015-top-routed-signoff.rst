@@ -108,7 +108,7 @@ The failures by class, with the figures that the pending list carries:
 The verdict line reads ``SIGNOFF FAIL``, because the pending list of run 016 still held rows for checks that now pass; the list is rewritten to this run's misses.
 Commit 0ef0dd1 lists the lockups and the address bits, drops the reset entry and times the slice scan inputs for setup in shift alone, as the flow's constraints already did; each has its reason in the configuration or the constraints.
 The whole run read the constraints as each check started, so its last checks (``exceptions``, ``constrained``, ``sdc``) saw that first exception, which also cut the two reg_clk lockups' crossing bound in tap mode.
-db1b577 limits the exception to paths from ``core_clk``, and 82d8efc names the pins as a through point so that flat timing takes it too.
+db1b577 limits the exception to paths from ``core_clk``. 82d8efc named the pins as a through point so that flat timing takes it too, but ``signoff run --only exceptions`` then found that exception matching no path in any mode (``fail paths: 1 of 23 exceptions match no path``), so the commit after it names them as endpoints again, and flat timing in func reads the lockup paths (-208.6 ps at SS).
 
 ``signoff run --only structure,crossings,slack,constrained,exceptions,sdc`` at db1b577 on the same database then passed ``structure`` and ``crossings`` (each failing only on its stale pending row), and ``slack`` showed what the lockup paths had hidden::
 
@@ -136,8 +136,8 @@ Own checks on run 018
    * - ``make reset-xcheck``
      - passes on the RTL and the synthesized netlists
 
-   * - ``make -f flow/checks.mk flat-timing`` (82d8efc's constraints)
-     - setup -60.1 ps at SS in func, capture, mbist and tap, hold -10.9 ps at FF, shift hold -314.7 ps at SS: the top's own misses, none added inside the slices
+   * - ``make -f flow/checks.mk flat-timing``
+     - with the slice pins as a through point (82d8efc): setup -60.1 ps at SS in func, capture, mbist and tap, hold -10.9 ps at FF, shift hold -314.7 ps at SS, the top's own misses, none added inside the slices; with them as endpoints (db1b577, and again at HEAD), func reads -208.6 ps on the lockups into slice 2
    * - ``make -f flow/checks.mk ir-drop``
      - at 1.25 x the virus load, VDD 17.12 mV (2.45%) and VSS 22.59 mV (3.23%, over 21 mV) at ``u_slice2``, of which 4.23 mV inside the slice
    * - ``make -f flow/checks.mk idle-power``

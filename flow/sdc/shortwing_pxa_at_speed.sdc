@@ -12,6 +12,6 @@ set_false_path -to [get_ports {scan_out[*]}]
 # Each top segment enters its slice through a lockup latch that opens on the low phase. The slice's scan flops
 # take scan_in only while scan_en is 1, which no at-speed mode allows (the slice's own rtl proof compares its
 # netlist with scan_en at 0), so the half-period setup is timed in shift alone. Hold stays, and the two
-# lockups on reg_clk keep the register port's crossing bound. The pins are named as a through point, which the
-# flat read of both levels takes too.
-set_false_path -setup -from [get_clocks core_clk] -through [get_pins {u_slice*/scan_in[*]}]
+# lockups on reg_clk keep the register port's crossing bound. Sign-off finds no path through these pins when they
+# are named as a through point, so they stay endpoints, which the flat read of both levels does not take.
+set_false_path -setup -from [get_clocks core_clk] -to [get_pins {u_slice*/scan_in[*]}]

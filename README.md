@@ -60,7 +60,7 @@ Closed at this commit:
 Open:
 
 * The top's detailed route. The router stops after its first pass so that every run ends with a database; run 018 left 33,062 violations, 81% of them in the spine's middle, where legalization had packed cells to 87% of the area around the grant merge and crossbar, and the spine's guides asked for every M2 and M3 track. Padding cells in global placement as in detailed placement (run 019) took the densest bin to 72% and the violations to 24,523, and is in the configuration from 82d8efc; the spine still needs more room or less logic per track before the router can converge. LVS (1,601 shorts), DRC and the routing check fail on these violations.
-* Top timing, extracted: setup -60.1 ps at SS on the grant merge's clock gate enable, which is an OR over the FIFOs' state at a gate clocked some 300 ps before its registers; output setup -60.2 ps on two link outputs; hold -10.9 ps at FF on two scan inputs; and hold -314.7 ps in shift on the register port's crossing, which shift mode times as one clock. Flat timing across the hierarchy reads the same misses, so the slices add none of their own.
+* Top timing, extracted: setup -60.1 ps at SS on the grant merge's clock gate enable, which is an OR over the FIFOs' state at a gate clocked some 300 ps before its registers; output setup -60.2 ps on two link outputs; hold -10.9 ps at FF on two scan inputs; and hold -314.7 ps in shift on the register port's crossing, which shift mode times as one clock. Flat timing across the hierarchy reads the same misses, so the slices add none of their own, but it does not take the at-speed exception on the slice scan inputs, which sign-off needs named as endpoints, and so also reads the lockup paths into slice 2 (-208.6 ps).
 * Slew: 282 pins over 320 ps at SS (two spine-to-north nets on BUFx2 drivers, lockup latches far from the slice pins they feed) and 355 clock pins over 60 ps at TT. These want an ECO on the routed database (`make top-eco`, not yet run).
 * Core clock skew across the hierarchy: 134.9 ps at SS and 121.5 ps at FF, extracted, against 100 ps. The latest sink is a lockup latch and the earliest slice 2; the top's own registers spread 129.5 ps. The balance step works on the tree builder's M5 wire estimate, and is to be redone against extracted delays.
 * Weaknesses of the clock balance, found by reasoning and by run 016's reports: its 1,303 buffers sit below the taps, on branches that two registers do not share, so the 5% derates cost the paths between groups more than on a tree of common trunks; they toggle every cycle, so they add to the idle power; and the targets come from one wire estimate (above).
