@@ -17,7 +17,7 @@ The router stops after its first pass (``DETAILED_ROUTE_END_ITERATION = 0``), so
     Completing 100% with 26143 violations.  elapsed time = 01:09:01
     [INFO DRT-0199]   Number of violations = 33062.
 
-The report holds 32,157 markers. Mapped by band and 10 um bin (a probe script, not committed), 80.7% of them lie in the spine, almost all between x = 60 and 220 um, over the inner two slice columns:
+The report holds 32,157 markers. Mapped by band and 10 um bin (a probe script, not committed), 80.7% of them lie in the spine, and 20,110 of those over its inner two slice columns (x = 82 to 226 um):
 
 .. list-table::
    :header-rows: 1
@@ -30,12 +30,12 @@ The report holds 32,157 markers. Mapped by band and 10 um bin (a probe script, n
      - 5,912
    * - south band
      - 285
-   * - upper slice row (channels)
+   * - upper slice row
      - 19
 
 The upper slice row holds 19 markers and its channels none, so the channels that global routing had filled are not the cause.
 The same probe on the global-routed database read the cell area and the route guides per 10 um bin.
-The spine's densest bins hold 87% cell area (logic 67%, clock tree 14%, balance and hold buffers 6%), and their guides ask for 278 M2 and 289 M3 tracks where a bin has 278.
+The spine's densest bins hold 87% cell area (logic 67%, clock tree 14%, balance and hold buffers 6%), and the route guides there, summed as lengths over the bin's size, ask for 278 M2 and 289 M3 tracks where a bin has 278 of each.
 Global placement ran without padding at a target density of 0.5, while detailed placement pads every cell by a site on each side, so the legalizer packed the spine's middle well past the density that global placement had planned.
 
 Run 019: padding in global placement too
