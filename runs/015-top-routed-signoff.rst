@@ -108,7 +108,7 @@ The failures by class, with the figures that the pending list carries:
 The verdict line reads ``SIGNOFF FAIL``, because the pending list of run 016 still held rows for checks that now pass; the list is rewritten to this run's misses.
 Commit 0ef0dd1 lists the lockups and the address bits, drops the reset entry and times the slice scan inputs for setup in shift alone, as the flow's constraints already did; each has its reason in the configuration or the constraints.
 The whole run read the constraints as each check started, so its last checks (``exceptions``, ``constrained``, ``sdc``) saw that first exception, which also cut the two reg_clk lockups' crossing bound in tap mode.
-db1b577 limits the exception to paths from ``core_clk``. 82d8efc named the pins as a through point so that flat timing takes it too, but ``signoff run --only exceptions`` then found that exception matching no path in any mode (``fail paths: 1 of 23 exceptions match no path``), so the commit after it names them as endpoints again, and flat timing in func reads the lockup paths (-208.6 ps at SS).
+db1b577 limits the exception to paths from ``core_clk``. 82d8efc named the pins as a through point so that flat timing takes it too, but ``signoff run --only exceptions`` then found that exception matching no path in any mode (``fail paths: 1 of 23 exceptions match no path``), so 9c627db names them as endpoints again, on which ``signoff run --only exceptions`` passes (3 of 3 items), and flat timing in func reads the lockup paths (-208.6 ps at SS).
 
 ``signoff run --only structure,crossings,slack,constrained,exceptions,sdc`` at db1b577 on the same database then passed ``structure`` and ``crossings`` (each failing only on its stale pending row), and ``slack`` showed what the lockup paths had hidden::
 
