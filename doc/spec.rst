@@ -541,7 +541,10 @@ Its boundary registers, credit counters and watermark inputs run on the free clo
 Holding the gates open during reset makes sure that every flop behind them is reset, so the merge's counts and the slices' counts start equal.
 
 Each lane keeps its port register, watermark, error counts and credit return on the free clock, and gates its decode and pending queue when there is no valid word, the queue is empty, no credit is owed and MBIST is off.
-The merge gates on any valid grant or held FIFO entry.
+The merge gates each slice's FIFO control (counts, head readiness and clear flags) on that slice's valid grants and held entries, with one gate per slice beside its FIFOs, and its pick state (round-robin pointers and pick register) on any ready FIFO head.
+A FIFO's control changes only while its slice sends or holds a grant: a read needs a ready head, which needs a held grant, and while none is held every entry is written before it is read again, so a clear flag left stale while the gate is closed is never read.
+The pick state changes only on a pick, which needs a ready head, and the pick register is read only in the cycle after a pick.
+One gate over all eight slices' terms had missed setup at its enable by 60.1 ps at SS on the routed top (run 018), since its OR spanned the spine and the gate stood above a tree that spanned it too.
 Each SRAM's clock is gated by its chip enable.
 ``scan_en`` forces every gate open, and so does the core reset.
 
@@ -773,4 +776,9 @@ RTL freeze
 The RTL is frozen at commit d159627, after the grant merge's pick register, which the top's first placed timing called for (-394 ps at SS, worst paths through the merge's egress).
 From there on, an RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
 The first such change we expect is the idle-power fix of the slice's input register (see Power).
+
+Changes after the freeze:
+
+- The grant merge's clock gate split into one gate per slice for the FIFO control and one for the pick state (see Clock gating), for the setup miss at the single gate's enable in run 018's sign-off (-60.1 ps at SS, six endpoints) and at run 019's global route (-26.8 ps).
+  The bench's twelve runs, coverage and mutants were run again on the change.
 

@@ -45,13 +45,30 @@ module pxa_grant_merge
     return request & (~request + 1'b1);
   endfunction
 
-  // Merge clock for the FIFO control, running while a grant arrives or is queued
+  // Clocks of the merge's control. Each slice's FIFO control has a gate of its own, running while
+  // that slice sends a grant or holds one, since its counts, readiness and clear flags change only
+  // then: a read needs a ready head, which needs a held grant, and while none is held every entry
+  // is written before it is read again. The pick state runs while any head is ready, since a pick
+  // needs one, and the pick register is read only in the cycle after a pick. One gate over all
+  // eight slices' terms missed setup at its enable (-60.1 ps at SS, extracted, run 018): the OR
+  // spanned the spine, and the gate stood above a tree that spanned it too.
   logic                        merge_clk;
+  logic [SLICES-1:0]           fifo_clk;
   logic [SLICES-1:0][DIES-1:0] fifo_busy;
+  logic [SLICES-1:0][DIES-1:0] head_ready;
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_fifo_gate
+    pxa_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      ((|gnt_valid[slice]) || (|fifo_busy[slice]) || !core_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (fifo_clk[slice])
+    );
+  end
 
   pxa_clock_gate u_gate (
     .clk         (core_clk),
-    .enable      ((|gnt_valid) || (|fifo_busy) || !core_rst_n),
+    .enable      ((|head_ready) || !core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (merge_clk)
   );
@@ -61,7 +78,6 @@ module pxa_grant_merge
   // the other FIFOs' write counts.
   logic [SLICES-1:0][DIES-1:0]                     sent;
   logic [SLICES-1:0][DIES-1:0][POINTER_W-1:0]      read_count;
-  logic [SLICES-1:0][DIES-1:0]                     head_ready;
   logic [SLICES-1:0][DIES-1:0][GRANT_CREDITS-1:0]  head_select;
   stored_t [SLICES-1:0][DIES-1:0][GRANT_CREDITS-1:0] stored_grant;
 
@@ -129,7 +145,7 @@ module pxa_grant_merge
           assign clear_next[entry][other] = write_here ? new_clear[other] : (clear_now[entry][other] || (other_sent[other] && reached_next[entry][other]));
         end
 
-        always_ff @(posedge merge_clk) begin
+        always_ff @(posedge fifo_clk[slice]) begin
           if (write_here) begin
             entry_clear[entry] <= new_clear;
           end else begin
@@ -154,7 +170,7 @@ module pxa_grant_merge
       assign ready_pop = busy_pop && (&clear_next[next_index]);
       assign head_ready[slice][die] = head_ready_q;
 
-      always_ff @(posedge merge_clk) begin
+      always_ff @(posedge fifo_clk[slice]) begin
         if (!core_rst_n) begin
           write_count <= '0;
           read_count[slice][die] <= '0;
