@@ -150,11 +150,16 @@ proc reorder_one_run {end_pin} {
   $end_pin disconnect
   $end_pin connect $net
 
-  # A lockup latch after the run takes the clock of the run's new last flop.
+  # A lockup latch after the run takes the clock of the run's new last flop, and moves beside it, so that the
+  # leaf net does not stretch to the latch's old place (run 018: clock-pin slew up to 248 ps at TT and the latest
+  # sink of the skew check on lockup latches), and the next detailed placement legalizes it there.
   if {[string match DLL* [[[$end_pin getInst] getMaster] getName]]} {
-    set latch_clock [[$end_pin getInst] findITerm CLK]
+    set latch [$end_pin getInst]
+    set latch_clock [$latch findITerm CLK]
     $latch_clock disconnect
     $latch_clock connect [[[lindex $order end 0] findITerm CLK] getNet]
+    $latch setLocation {*}[[lindex $order end 0] getLocation]
+    incr ::reorder_latches_moved
   }
   incr ::reorder_runs
   return $driver
@@ -165,6 +170,7 @@ set ::reorder_arrivals [reorder_arrivals]
 set ::reorder_runs 0
 set ::reorder_hops_before 0
 set ::reorder_hops_after 0
+set ::reorder_latches_moved 0
 for {set chain 0} {[set port [$block findBTerm "scan_out\[$chain\]"]] ne "NULL"} {incr chain} {
   # The chain's top segment ends on the scan input of the slice whose scan output reaches the port.
   set out_driver [reorder_driver [$port getNet]]
@@ -199,4 +205,4 @@ foreach inst [$block getInsts] {
     incr removed
   }
 }
-utl::info FLW 961 "scan reorder: $::reorder_runs runs, leaf changes $::reorder_hops_before before and $::reorder_hops_after after, $removed idle buffers removed"
+utl::info FLW 961 "scan reorder: $::reorder_runs runs, leaf changes $::reorder_hops_before before and $::reorder_hops_after after, $::reorder_latches_moved lockup latches moved to their new clock leaf, $removed idle buffers removed"

@@ -9,4 +9,12 @@ create_clock -name tck -period 20000 [get_ports tck]
 # Every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
 
+# The register port's crossings end on D pins of the other clock's flops: u_csr's on core_clk and u_reg_port's on
+# reg_clk. While scan_en is 1 a scan flop takes its scan input and not D, and the synchronizers that stay out of the
+# chains hold nothing that the shift reads, so no D pin across the clocks has a hold check in this mode. The
+# chains cross between the clocks only through lockup latches into scan inputs, whose checks stay. Run 018 read
+# these crossings as hold misses of up to 314.7 ps at SS (45 endpoints), from core_clk's later arrival.
+set_false_path -hold -from [get_clocks reg_clk] -to [get_pins -hierarchical {u_csr/*/D}]
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins -hierarchical {u_reg_port/*/D}]
+
 source flow/sdc/shortwing_pxa_common.sdc

@@ -74,6 +74,11 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 # first-pass violations, 81% of them there; run 019 with it read 72% and 24,523.
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 
+# Design repair fixes slew and load with a fifth to spare, since the router lengthens nets: run 018 left 282 pins
+# over the 320 ps limit at SS, the worst two on spine-to-north nets that the router took from 120 to 245 um.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Scan chains by placement, one top segment ahead of each slice chain, evened out against the slice's own lengths
 export POST_GLOBAL_PLACE_TCL = $(FLOW_TOP)/global_place_hook.tcl
 # The scan_in ports are timed against core_clk, so each chain takes its core_clk flops first.
