@@ -624,13 +624,13 @@ The block is about 330 by 265 um, with the data flowing from the die ports on th
      - Place
      - Contents
    * - north band
-     - full width, about 50 um tall
+     - full width, 60 um tall
      - the four ingress lanes with their pending queues and all eight SRAMs, in the order lr, dd0, dd1, dd2 from west to east, the crossbar's credit counters and dispatch registers, the egress port registers and the MBIST controller
    * - slice array
      - 4 columns by 2 rows
      - slices 0 to 3 in the upper row, mirrored so that their pins face south, and slices 4 to 7 in the lower row facing north, with 10 um plain channels between columns
    * - spine
-     - between the rows, about 20 um tall
+     - between the rows, 70 um tall
      - the crossbar registers beside each slice's pins and the grant merge
    * - south band
      - full width, about 12 um tall
@@ -695,7 +695,9 @@ That is about 9,800 flops for the eight slices, or 3,570 um2 of scan flops, whic
 The spine is therefore the densest part of the top, and its placed utilization decides whether it stays at 20 um or grows by a few um.
 The outline stays well inside 1.5:1 either way.
 The top synthesized to 34,296 cells (slices and SRAMs as macros), more than twice the planned 16,000, mostly in these spine registers and the grant FIFOs.
-The first placements put the whole spine's logic between the slice rows, and the top's placed timing (-394 ps at SS) is not met yet, so the spine's height and where its logic sits are still open.
+The first placements put the whole spine's logic between the slice rows, at -394 ps placed timing at SS, which the merge's pick register then took within the trial goal.
+The spine grew from the planned 20 um to 35 and then 50 um as its buses and registers were placed, and the router's first pass on the 50 um spine still left 24,523 violations, four fifths of them in the spine (run 019).
+It is now 70 um and the north band 60 um, giving a block of 307.96 by 311.31 um (aspect 1.01), with placement at a target density of 0.35, so that the spine's densest 10 um bin holds 53% cell area at global route instead of 72% (run 024 against run 019).
 
 Pins
 ~~~~

@@ -147,5 +147,8 @@ foreach port {reg_clk tck} {
 }
 set clk_nets [lsort -unique $clk_nets]
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $clk_nets " "]]
+if {[info exists ::env(CTS_BUF_LIST)] && $::env(CTS_BUF_LIST) ne ""} {
+  lappend ::env(CTS_ARGS) -buf_list $::env(CTS_BUF_LIST)
+}
 set ::clock_trunk_nets [lmap name {clk_trunk_south clk_trunk_spine clk_trunk_north} {set name ${name}_net}]
 utl::info FLW 941 "clock trunk: 3 trunk buffers, [llength $tap_nets] taps, trees on [llength $clk_nets] nets"

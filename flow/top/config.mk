@@ -64,7 +64,11 @@ export MACRO_ROWS_HALO_X = 5
 export MACRO_ROWS_HALO_Y = 2
 
 # Placement
-export PLACE_DENSITY = 0.50
+# Global placement fills each bin to its target density and no further, so a taller spine alone left its logic
+# at the same density: run 021 (spine 70 um at 0.50) still held 72% cell area in its densest bin after the tree.
+# At 0.35, with the smaller tree buffers, the densest spine bin holds 53% at global route (run 024) against
+# 62% at 0.50 (run 023).
+export PLACE_DENSITY = 0.35
 # One site either side of every cell from detailed placement on. Run 015's global-routed top held 10 um bins at
 # up to 91% cell area in the spine and in lanes 1 and 2, where repair and hold buffers had gathered, and its
 # first detailed-route pass took 81 minutes with 32,627 violations, mostly on M2 and M3.
@@ -98,16 +102,20 @@ export HOLD_SLACK_MARGIN = 10
 # clock_balance.tcl counts a slice's registers at its clock pin's arrival plus this much: the midpoint of the
 # slice's own insertion delay in its slow view, 185 to 243 ps (run 008).
 export CLOCK_SLICE_LATENCY = 214
+# Buffers of the trees below the taps and gates. Left to choose, the tree builder took BUFx24 throughout: run 022's
+# tree held 1,145 of them, 956 in the spine, where clock cells made up to 19% of the densest bins' area, and every
+# one of them toggles while the block idles. With these two, run 023's spine holds 174 instead of 418 um2 of tree
+# buffers.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
 # Clock gates with at most this many sinks get no tree of their own (clock_trunk.tcl)
 export CLOCK_GATE_DIRECT_SINKS = 8
 
 # Routing
 # The router's passes are bounded, so that a run that does not converge still ends with a database whose
-# remaining violations the sign-off run counts. The slice converged in 8 passes; the top's first pass alone
-# took 81 minutes in run 015 and 76 in run 016, whose second pass was a fifth done after 28 minutes more, so
-# the first full pass stops after the router's first pass (the count is the last pass's index) and writes the
-# router's violation report with the database.
-export DETAILED_ROUTE_END_ITERATION = 0
+# remaining violations the sign-off run counts. The slice converged in 8 passes. On the 50 um spine the top's
+# first pass alone took 69 to 96 minutes (runs 018, 019) and the flow stopped after it; with the taller bands and
+# lower density the router gets up to 30 passes (run 024).
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # Layout
 export ADDITIONAL_GDS = $(SLICE_FINAL)/6_final.gds

@@ -19,11 +19,14 @@ proc snap {value origin pitch} {
 # The north band holds the SRAMs and the south band the slow ports. The spine between the slice rows carries
 # the grant merge, the crossbar registers and the CSR, about 5,700 um2 of cells once the tree and its hold
 # buffers are in. At 35 um it was 61% full, and its horizontal layers could not carry the grant and request
-# buses that run along it to all eight slices, so it is 50 um (43% full, and 43% more horizontal tracks).
+# buses that run along it to all eight slices, so it went to 50 um (43% full, and 43% more horizontal tracks).
+# At 50 um the router's first pass still left 24,523 violations, 80% of them in the spine (run 019), whose
+# guides asked for most of its M2 and M3 tracks, and the north band's lanes held most of the rest. The spine is
+# 70 um and the north band 60 um, so that placement can spread their logic at a lower density (run 024).
 set core_margin 1.08
 set south_band 12.15
-set spine 50.22
-set north_band 50.22
+set spine 70.20
+set north_band 60.21
 set channel 10.0
 set side_margin 4.0
 

@@ -30,8 +30,12 @@ for {set lane 0} {$lane < 4} {incr lane} {
 }
 
 # The crossbar's credit counters and dispatch registers sit with the lanes, so that a lane's head request and
-# its slice credit meet in one cycle without a trip to the spine. MBIST drives all eight SRAMs.
-band_region $block north_band [list $core_x0 $north_y0 $core_x1 $core_y1] {^(u_request_xbar/(credits|dispatch)|u_mbist/)}
+# its slice credit meet in one cycle without a trip to the spine. MBIST drives all eight SRAMs. The grant merge's
+# egress port registers drive the grant outputs on the north edge, so they sit there too and the crossing from
+# the spine falls inside the cycle instead of the port's budget (run 018: output setup -60.2 ps at SS on
+# dd0_gnt_data[7], from a register in the spine).
+band_region $block north_band [list $core_x0 $north_y0 $core_x1 $core_y1] \
+  {^(u_request_xbar/(credits|dispatch)|u_mbist/|u_grant_merge/(port_data|egress_valid)\\?\[)}
 
 # The TAP, register port and its reset synchronizer next to their pins. The core reset synchronizer is left to
 # the placer, because its output reaches every core flop and all eight slices.
