@@ -113,9 +113,11 @@ export CLOCK_GATE_DIRECT_SINKS = 8
 # Routing
 # The router's passes are bounded, so that a run that does not converge still ends with a database whose
 # remaining violations the sign-off run counts. The slice converged in 8 passes. On the 50 um spine the top's
-# first pass alone took 69 to 96 minutes (runs 018, 019) and the flow stopped after it; with the taller bands and
-# lower density the router gets up to 30 passes (run 024).
-export DETAILED_ROUTE_END_ITERATION = 30
+# first pass alone took 69 to 96 minutes (runs 018, 019). With the taller bands and lower density it takes 44
+# minutes with 14 threads and leaves 19,869 violations (run 024), but the second pass had reached only a fifth of
+# the block after 14 minutes, so a run that also signs off still stops after the first pass (the count is the last
+# pass's index). Routing to convergence is a run of its own: make top-route DETAILED_ROUTE_END_ITERATION=64.
+export DETAILED_ROUTE_END_ITERATION = 0
 
 # Layout
 export ADDITIONAL_GDS = $(SLICE_FINAL)/6_final.gds

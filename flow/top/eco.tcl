@@ -46,6 +46,8 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# Slew and load first, since run 018 left pins over the slew limit on nets that the router had lengthened
+repair_design
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 2000
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -skip_last_gasp
 
