@@ -600,6 +600,10 @@ That path matters only while ``scan_en`` is 1, which happens in shift alone, so 
 The slice's sign-off proves the claim: its ``rtl`` check finds its final netlist equal to the RTL, register by register, with ``scan_en`` at 0, and the RTL reads no ``scan_in``.
 The two latches on ``reg_clk`` keep the register port's crossing bound instead.
 
+In shift, ``core_clk`` and ``reg_clk`` come from one tester edge and are timed together, so the register port's crossings, which function and the at-speed modes bound as asynchronous, would be held to one clock's hold check.
+They end on D pins of the other clock's flops (in ``u_csr`` on ``core_clk`` and in ``u_reg_port`` on ``reg_clk``), and while ``scan_en`` is 1 a scan flop takes its scan input and not D, while the synchronizer flops outside the chains hold nothing that the shift reads, so shift drops the hold check on exactly those D pins from the other clock.
+The chains cross between the clocks only through lockup latches into scan inputs, and those checks stay; the shift simulation through every chain of the final netlist (``make top-scan-sim``) tests them.
+
 TAP and MBIST
 ~~~~~~~~~~~~~
 

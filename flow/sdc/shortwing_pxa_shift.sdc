@@ -14,7 +14,10 @@ set_case_analysis 1 [get_ports scan_en]
 # chains hold nothing that the shift reads, so no D pin across the clocks has a hold check in this mode. The
 # chains cross between the clocks only through lockup latches into scan inputs, whose checks stay. Run 018 read
 # these crossings as hold misses of up to 314.7 ps at SS (45 endpoints), from core_clk's later arrival.
-set_false_path -hold -from [get_clocks reg_clk] -to [get_pins -hierarchical {u_csr/*/D}]
-set_false_path -hold -from [get_clocks core_clk] -to [get_pins -hierarchical {u_reg_port/*/D}]
+# The flops are taken by cell, since synthesis leaves some of them without their register's name.
+set csr_flops [get_cells -hierarchical -filter "ref_name =~ *DF*" {u_csr/*}]
+set reg_port_flops [get_cells -hierarchical -filter "ref_name =~ *DF*" {u_reg_port/*}]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_pins -of_objects $csr_flops -filter "lib_pin_name == D"]
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins -of_objects $reg_port_flops -filter "lib_pin_name == D"]
 
 source flow/sdc/shortwing_pxa_common.sdc
