@@ -318,6 +318,44 @@ def output_net(inst):
     return None
 
 
+def is_chain_link(net):
+    """Whether a net reaches a scan input, a lockup latch, a slice's scan input or a scan output port directly."""
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out"):
+            return True
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            continue
+        master = iterm.getInst().getMaster()
+        pin = iterm.getMTerm().getName()
+        if (is_scan_flop(master) and pin == "SI") or (re.match(r"DLL|DHL", master.getName()) and pin == "D") \
+                or (master.getName() == SLICE_MASTER and pin.startswith("scan_in")):
+            return True
+    return False
+
+
+def repeater_towards_chain(net, depth=16):
+    """The repeater on net whose buffer tree, repeaters only, reaches the chain's next link; else the first one.
+    A flop's output can feed its logic and a port through buffers as well as the chain through hold buffers, so
+    taking the first buffer can follow the logic instead of the chain."""
+    first = None
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal() or not is_repeater(iterm.getInst().getMaster()):
+            continue
+        inst = iterm.getInst()
+        first = first or inst
+        frontier = [output_net(inst)]
+        for _ in range(depth):
+            frontier = [n for n in frontier if n is not None]
+            if not frontier:
+                break
+            if any(is_chain_link(n) for n in frontier):
+                return inst
+            frontier = [output_net(i.getInst()) for n in frontier for i in n.getITerms()
+                        if not i.isOutputSignal() and is_repeater(i.getInst().getMaster())]
+    return first
+
+
 def trace_chain(block, start_net, slice_lengths):
     """Follows one chain from a scan input to a scan output port: (length, end port or None, slices passed)."""
     net = start_net
@@ -354,7 +392,7 @@ def trace_chain(block, start_net, slice_lengths):
                 following = output_net(inst)
                 break
             if is_repeater(master) and repeater is None:
-                repeater = inst
+                repeater = repeater_towards_chain(net)
         if following is None and repeater is not None:
             following = output_net(repeater)
         net = following
