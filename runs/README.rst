@@ -184,3 +184,58 @@ Each run has a short record beside this file.
      - 24,523 (router, first pass)
      - 7,609 standard cells (47,315 cells) at global route
      - ``015-top-routed-signoff``
+   * - 020
+     - cd28baf (synthesis at 84c3414)
+     - top
+     - global route, 0 overflow
+     - -9.6 at global route (flow SDC)
+     - -9.6
+     - met with its 10 ps margin at global route (flow SDC)
+     - 0
+     - 
+     - 7,597 standard cells (47,398 cells) at global route
+     - ``016-top-routability``
+   * - 021
+     - cd28baf with spine 70 um, north band 60 um
+     - top
+     - global route, 0 overflow
+     - +0.047 at global route (flow SDC)
+     - 0
+     - met with its 10 ps margin at global route (flow SDC)
+     - 0
+     - 
+     - 7,691 standard cells (47,358 cells) at global route
+     - ``016-top-routability``
+   * - 022
+     - 021 with the egress port registers in the north band
+     - top
+     - clock tree (global route stopped)
+     - +0.985 after the tree's repair (flow SDC)
+     - 0
+     - met with its 10 ps margin after the tree (flow SDC)
+     - 
+     - 
+     - 7,452 standard cells (46,129 cells) after the tree
+     - ``016-top-routability``
+   * - 023
+     - 022 with tree buffers BUFx4 and BUFx8
+     - top
+     - global route, 0 overflow; router stopped at 60% of its first pass (11,625 violations)
+     - +0.320 at global route (flow SDC)
+     - 0
+     - met with its 10 ps margin at global route (flow SDC)
+     - 0
+     - 
+     - 7,437 standard cells (47,860 cells) at global route
+     - ``016-top-routability``
+   * - 024
+     - e16c3ff (023 with placement density 0.35; route stage at 1c0fed2)
+     - top
+     - global route, 0 overflow; router's first pass (a second pass was stopped at a fifth of the block)
+     - +1.007 at global route (flow SDC)
+     - 0
+     - met with its 10 ps margin at global route (flow SDC)
+     - 0
+     - 19,869 (router, first pass)
+     - 7,329 standard cells (47,228 cells) at global route
+     - ``016-top-routability``

@@ -51,9 +51,9 @@ model = ["tb/fakeram_256x64.sv"]
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched after placement: the RTL ties scan_out low and sends scan_in straight to the slices, whose scan inputs the stitch rewires to the top's segments"
+reason = "the chains are stitched after placement: the RTL ties scan_out low and sends scan_in straight to the slices"
 
 # Lockup latches of the chains, each open on the low phase of the flop before it: one where a chain passes
 # from reg_clk to core_clk, and one ahead of each slice chain
