@@ -758,6 +758,7 @@ That treats the workload as the virus load, although the workload leaves most SR
 Our own IR run therefore checks the 3% itself at 1.25 times the virus load, with all slices granting, all ports full and each SRAM accessed in each cycle at 1.5 mW per macro.
 Each routed slice drops 0.69% on VDD and 0.60% on VSS at 1.25 times the virus load, which is over its 0.75% share on neither rail.
 On the first routed top (run 018, ``make ir-drop``) the top's grid adds up to 12.3 mV on VDD and 18.4 mV on VSS at the slice pins, so the sum is 2.45% on VDD and 3.23% on VSS at ``u_slice2``, and VSS misses the 3%.
+On the taller floorplan (run 024) the top's grid adds up to 12.1 mV on VDD and 17.5 mV on VSS, and the sum at ``u_slice2`` is 2.42% on VDD and 3.10% on VSS, which still misses.
 
 Power
 -----
@@ -766,6 +767,7 @@ With the clock running and no requests, standard-cell power must stay at or belo
 In that state the slice, lane and merge gates are closed, and what remains is the free-running boundary registers and the clock tree above the gates.
 On the routed slices this is 25.1% of the workload's standard-cell power at the typical corner (16.02 of 63.79 mW for the eight, ``make idle-power``), so the target is missed.
 With the first routed top (run 018) the whole block's share is 34.2% (29.57 of 86.42 mW), since the top keeps 13.48 of its 22.13 mW when idle, in its free-running registers, its clock tree and the balance buffers that the tree needs.
+Run 024, with the smaller tree buffers, reads the same 34.2% (29.18 of 85.28 mW; the top keeps 13.07 of 21.00 mW).
 About a third of a slice's flops run on the free clock: the input register, which must catch the first request after idle (review finding R3), the grant register and the credit counters, and the tree that reaches them runs too.
 The fix we expect is to clock the data bits of the input and grant registers through gates enabled by the valid bits that come with them, keeping only the valid and credit flops free, which leaves R3 intact because no valid bit is ever gated.
 It changes the slice, so it waits for the next implementation of the slice.

@@ -149,3 +149,35 @@ Left out: ``drc``, the deck's check, which took 1 hour 52 minutes on run 018 and
 ``equiv`` and ``rtl`` did not run in that pass: the check refused the ``[[inserted]]`` entry of 1c0fed2 that named the slices' scan inputs (``u_slice*/scan_in* matches no port of the final netlist``), so the entry is dropped again.
 Run alone in a worktree with the entry of before, ``equiv`` proves every item but the 32 rewired slice scan inputs, with the cloned entry gates and the lockup latches as registers without a partner, and ``rtl`` leaves the same 32 inputs and 6 of 10,148 registers (``head_ready_q``) undecided.
 ``levels`` failed because the slice's whole run predates the merge's RTL change, which its bench reads; the slice's whole run is repeated below.
+
+``signoff run signoff/pxa_slice.toml --record`` was then run again on the slice's unchanged layout at the new RTL and ends in ``SIGNOFF PASS pxa_slice: 26 passed``, with the figures of run 008 (setup +86.1 ps SS, hold +2.8 ps FF), so the top's ``levels`` check has a current slice run to read next time.
+The floorplan-stage files of run 024's folder were once written again by an unintended ``make`` from the same committed inputs while its later databases stood; the later databases were not touched, and the checks below read them.
+
+Own checks on run 024
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make clock-skew``
+     - spread 123.9 ps at SS (fail, limit 100) and 93.0 ps at FF (pass) over 28,781 registers; earliest a lane's queue (511.4 ps), latest slice 7 (635.3 ps); the top's registers spread 75.4 ps, each slice's 28.2 ps, and the slices' earliest registers differ by 65 ps among themselves
+   * - ``make flat-timing``
+     - setup -80.9 ps at SS in func, capture, mbist and tap (the credit counters, as in sign-off); hold -2.5 ps at FF inside slices 7, 0, 3 and 4 (``req_first_q[59]`` scan inputs) and on a ``req_credit`` scan input of slice 7; shift passes at SS and FF; the lockup paths into slice 2 that run 018 read (-208.6 ps) are gone
+   * - ``make slvt-share``
+     - 21.4% of 257,188 cells (top 11.6%, slice 23.6%)
+   * - ``make reset-xcheck``
+     - passes on the RTL and the synthesized netlists
+   * - ``make top-scan-sim``, ``make top-scan-broken``
+     - 32 chains of 900 and 901 with 34 lockup latches shift through the final netlists (1,029 shift cycles, none failing); the broken case fails on exactly chains 1 and 2
+   * - ``make mbist-netlist``
+     - passes on the final netlists of both levels (status done 2,900 ns after the start bit, no fail flag)
+   * - ``scripts/check_floorplan.py`` on the final database
+     - read 28 of 32 chains until 545884e (the trace took an output port's buffer after an egress port register); with it, 32 chains on runs 024 and 018 and 31 on a copy with one scan input cut
+   * - ``make ir-drop``
+     - at 1.25 x the virus load, VDD 16.95 mV (2.42%) and VSS 21.68 mV (3.10%, over 21 mV) at ``u_slice2``, of which 4.23 mV inside the slice (run 018: 17.12 and 22.59 mV)
+   * - ``make idle-power``
+     - idle is 34.2% of the workload's standard-cell power (29.18 of 85.28 mW, typical): slices 16.11 of 64.28 mW, top 13.07 of 21.00 mW (run 018: 13.48 of 22.13 mW at the top)
+
+The skew, flat-timing, IR-drop and idle-power checks fail as listed in the pending list; the ECO stage was not run.

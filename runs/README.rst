@@ -229,12 +229,12 @@ Each run has a short record beside this file.
      - 7,437 standard cells (47,860 cells) at global route
      - ``016-top-routability``
    * - 024
-     - e16c3ff (023 with placement density 0.35; route stage at 1c0fed2)
+     - e16c3ff (023 with placement density 0.35; route stage at 1c0fed2; sign-off settings a2c0f11)
      - top
-     - global route, 0 overflow; router's first pass (a second pass was stopped at a fifth of the block)
-     - +1.007 at global route (flow SDC)
-     - 0
-     - met with its 10 ps margin at global route (flow SDC)
+     - routed (router's first pass; a second pass was stopped at a fifth of the block), streamed, hand-off views, sign-off in all five modes without the DRC deck
+     - -80.9 (sign-off, func, extracted); +1.007 at global route (flow SDC)
+     - -407.1 (sign-off, func)
+     - met at FF in func; -19.6 (SS, shift)
      - 0
      - 19,869 (router, first pass)
      - 7,329 standard cells (47,228 cells) at global route

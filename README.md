@@ -35,11 +35,11 @@ SS is the slow corner (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Core clock 1.0 GHz, top | setup and hold met in every mode, SS and FF, extracted | run 024: setup -80.9 ps (SS) on the crossbar's credit counters in the north band (14 endpoints), output setup -0.4 ps (1 endpoint), hold met at FF in the at-speed modes, shift hold -19.6 ps (SS, 2 endpoints); run 018 before it: -60.1, -60.2, -10.9 and -314.7 ps: **missed** | `signoff` on run 024 at a2c0f11 (`runs/016`) |
 | Core skew across the hierarchy | at most 100 ps | 123.9 ps (SS) and 93.0 ps (FF) on run 024's routed tree, extracted (run 018: 134.9 and 121.5 ps): **missed at SS** | `make clock-skew` on run 024 (`runs/016`) |
 | SLVT share | at most 32% of cells | 23.6% slice, 11.6% top, 21.4% overall | `make slvt-share` on run 024 |
-| Scan chains | 32, longest within 3% of mean | 32 chains of 900 and 901 flops with 34 lockup latches (top segments ahead of the slices' 4 x 604-605); all 32 shift through the final netlists, and the broken case fails on exactly its two chains | `make top-scan-sim`, `make top-scan-broken` on run 018 |
+| Scan chains | 32, longest within 3% of mean | 32 chains of 900 and 901 flops with 34 lockup latches (top segments ahead of the slices' 4 x 604-605); all 32 shift through the final netlists, and the broken case fails on exactly its two chains | `make top-scan-sim`, `make top-scan-broken` on run 024 |
 | Four-state reset | no control output unknown after reset | none unknown, on the RTL and on the synthesized netlists | `make reset-xcheck` on run 024's netlists |
-| Static IR drop | 3% per rail at 1.25 x virus load, top plus slice | VDD 17.12 mV (2.45%), VSS 22.59 mV (3.23%) at u_slice2, of which 4.23 mV inside the slice: **missed on VSS**; sign-off's own drop at the workload 1.36% | `make ir-drop` and `signoff` `ir` on run 018 |
-| Idle standard-cell power | at most 15% of the workload's | 34.2% on run 018's final netlists (29.57 of 86.42 mW, typical): slices 25.0%, top 61% (13.48 of 22.13 mW): **missed** | `make idle-power` on run 018 |
-| MBIST through the TAP on the netlist | passes | passes on run 018's final netlists of both levels: done 2,900 ns after the start bit, no fail flag | `make mbist-netlist` on run 018 |
+| Static IR drop | 3% per rail at 1.25 x virus load, top plus slice | VDD 16.95 mV (2.42%), VSS 21.68 mV (3.10%) at u_slice2, of which 4.23 mV inside the slice (run 018: 3.23% on VSS): **missed on VSS**; sign-off's own drop at the workload passes | `make ir-drop` and `signoff` `ir` on run 024 |
+| Idle standard-cell power | at most 15% of the workload's | 34.2% on run 024's final netlists (29.18 of 85.28 mW, typical): slices 25.1%, top 62% (13.07 of 21.00 mW): **missed** | `make idle-power` on run 024 |
+| MBIST through the TAP on the netlist | passes | passes on run 024's final netlists of both levels: done 2,900 ns after the start bit, no fail flag | `make mbist-netlist` on run 024 |
 | DRC, LVS, antennas | clean | slice: 0 in judged rules, LVS clean, no antenna violation; top: the router's first pass leaves 19,869 violations (run 024; 33,062 in run 018), LVS finds 1,229 shorts, the DRC deck was not run on run 024: **open** | `runs/008`; `runs/016` |
 
 ## Closed and open
@@ -66,7 +66,7 @@ Open:
 * Core clock skew across the hierarchy at SS: 123.9 ps against 100 ps (93.0 ps at FF passes). The slices' clock pins differ by 65 ps among themselves and the top's own registers spread 75.4 ps; the balance step works on the tree builder's M5 wire estimate and does not balance the slices' pins, and is to be redone against extracted delays.
 * Weaknesses of the clock balance, found by reasoning and by run 016's reports: its buffers (1,443 in run 024) sit below the taps, on branches that two registers do not share, so the 5% derates cost the paths between groups more than on a tree of common trunks; they toggle every cycle, so they add to the idle power; and the targets come from one wire estimate (above).
 * The equivalence checks (`equiv`, `rtl`) find the 32 slice scan inputs rewired by the stitch; the inserted list takes ports only, and an entry naming the slices' pins was refused by the check; `rtl` also leaves 6 grant merge registers undecided beside them.
-IDLE_ROW
+* Idle standard-cell power is 34.2% of the workload's on run 024's final netlists (29.18 of 85.28 mW, typical), against 15%. In the slices (16.11 of 64.28 mW, 25.1%) the free-running input and grant registers and their clock tree set it; gating their data bits by their own valid bits is the expected fix and needs the slice to be implemented again (specification, Power). At the top (13.07 of 21.00 mW) the free-running registers, the tree and the balance buffers keep toggling; the smaller tree buffers of run 024 took it from 13.48 mW only.
 * The slice's fast-corner hold margin is thin (+2.8 ps), and flat timing on run 024 reads -2.5 ps on slice scan inputs.
 * The bench's virus run has all four ports granting in 971 of its 1,656 cycles, so it is lighter than "all ports full".
 * Two mutants survive within the bars: a term of the slice's clock-gate enable (`credit_away`), which no port-level test distinguishes, and the reset term of a lane's queue gate, which changes power only.
