@@ -41,6 +41,8 @@ proc net_pins {block} {
 }
 
 set block [ord::get_db_block]
+# The flow's routing layers and adjustments, as its global route had them
+source $::env(FASTROUTE_TCL)
 remove_fillers
 set before [net_pins $block]
 global_route -start_incremental
@@ -112,6 +114,69 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# Nets whose M1 or M2 guides cross a new, resized or moved cell, by the cell's outline after legalization.
+# Their wires stand where the cell's pins need access, and in the router's first passes on a routed database
+# a net that keeps its wires is an obstacle that is not ripped up: run 025's clock step, which kept them,
+# had 1,953 violations in the first fifth of the router's first pass. Their wires go too, and they are routed
+# again along their guides.
+proc eco_nets_over_cells {block insts bin} {
+  set boxes {}
+  set bins [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set index [llength $boxes]
+    lappend boxes $rect
+    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+      for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+        dict lappend bins "$bx,$by" $index
+      }
+    }
+  }
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set hit 0
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] ni {M1 M2}} {
+        continue
+      }
+      set g [$guide getBox]
+      set gxl [$g xMin]; set gyl [$g yMin]; set gxh [$g xMax]; set gyh [$g yMax]
+      for {set bx [expr {$gxl / $bin}]} {$bx <= $gxh / $bin && !$hit} {incr bx} {
+        for {set by [expr {$gyl / $bin}]} {$by <= $gyh / $bin && !$hit} {incr by} {
+          if {![dict exists $bins "$bx,$by"]} {
+            continue
+          }
+          foreach index [dict get $bins "$bx,$by"] {
+            lassign [lindex $boxes $index] xl yl xh yh
+            if {$gxl < $xh && $gxh > $xl && $gyl < $yh && $gyh > $yl} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+      if {$hit} {
+        lappend found $net
+        break
+      }
+    }
+  }
+  return $found
+}
+
+set changed_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    lappend changed_insts $inst
+  }
+}
+set crossing [eco_nets_over_cells $block $changed_insts [expr {5 * [$block getDbUnitsPerMicron]}]]
+
 # Wires of the changed nets
 set after [net_pins $block]
 set rerouted 0
@@ -125,11 +190,20 @@ dict for {name terms} $after {
     incr rerouted
   }
 }
-utl::info FLW 950 "eco: $rerouted nets to route again"
+set crossed 0
+foreach net $crossing {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr crossed
+  }
+}
+utl::info FLW 950 "eco: $rerouted nets with changed pins and $crossed nets over changed cells to route again"
 
 # Routing
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 5
 filler_placement $::env(FILL_CELLS)
 global_connect
 
