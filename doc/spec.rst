@@ -577,7 +577,7 @@ So the routed top takes a clock ECO before its timing ECO (``flow/top/clock_eco.
 - a leaf buffer whose registers see more than 60 ps at SS moves onto their centroid, or is sized up where it already stands there.
 
 The timing ECO then runs on the clock ECO's own extraction.
-Both steps are written and were tried through legalization; neither has yet been routed to a result (run records, runs 025 and 026).
+Both steps are written and were tried through legalization; the clock step was routed once (run 027), and its router stopped in its third pass on a pin without access point, so neither step has yet a routed result (run records, runs 025 to 027).
 
 Memories and test
 -----------------

@@ -261,3 +261,14 @@ Each run has a short record beside this file.
      - 
      - 
      - ``017-top-route-eco``
+   * - 027
+     - 025 with the ECO's clock step at eb16216 (14 threads)
+     - top
+     - ECO clock step: 132 cells legalized, 216 nets with changed pins and 1,122 over changed cells to route again; router passes 12,600 and 3,043 violations, then stopped in the third pass with DRT-1231 (a scan enable pin without access point), no database
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``018-top-eco-clock-route``

@@ -115,10 +115,12 @@ foreach inst $locked {
 check_placement -verbose
 
 # Nets whose M1 or M2 guides cross a new, resized or moved cell, by the cell's outline after legalization.
-# Their wires stand where the cell's pins need access, and in the router's first passes on a routed database
-# a net that keeps its wires is an obstacle that is not ripped up: run 025's clock step, which kept them,
-# had 1,953 violations in the first fifth of the router's first pass. Their wires go too, and they are routed
-# again along their guides.
+# Their wires stand where the cell's pins need access, and in the router's first three passes on a routed
+# database a net that keeps its wires is an obstacle that is not ripped up. Run 026's clock step, which kept
+# them, had 1,953 violations in the first fifth of the router's first pass. Run 027 takes their wires too: it
+# had more, not fewer (3,266 at that point, 12,600 after the first pass, 3,043 after the second, of them 1,530
+# spacing markers on M1 and 1,041 on M2 that the second pass did not reduce), and its third pass stopped with
+# DRT-1231 (a scan enable pin without access point). So this selection did not serve; it stays as run 027 ran.
 proc eco_nets_over_cells {block insts bin} {
   set boxes {}
   set bins [dict create]
