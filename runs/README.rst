@@ -272,3 +272,14 @@ Each run has a short record beside this file.
      - 
      - 
      - ``018-top-eco-clock-route``
+   * - 028
+     - rebuild from the checkout at 6c5dbcd on a new machine (15 threads); the ECO's clock corrections tried at the clock-tree stage
+     - both
+     - slice to hand-off views and top to detailed placement; the clock-tree stage stopped twice (a Tcl scope error, then EST-0104 after the corrections), no tree database
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``019-top-rebuild-cts-corrections``

@@ -63,7 +63,7 @@ Closed at this commit:
 
 Open:
 
-* The ECO on the routed top (`make top-eco-clock`, then `make top-eco`; specification, "Core clock tree"). Its timing repair, tried on run 024's extraction without routing, took setup from -80.9 to +2.0 ps with 59 resized cells and 104 hold buffers. Its clock step was routed on run 025 as run 027 (eb16216, 14 threads, `runs/018`): 132 cells legalized, 216 nets with changed pins and 1,122 nets over the changed cells routed again; the router's passes left 12,600 and 3,043 violations (of them 1,530 spacing markers on M1 and 1,041 on M2, which the passes that keep every wired net as an obstacle did not reduce), and its third pass stopped after 2 h 24 min in all with DRT-1231 on a scan enable pin without access point, with no database. Taking the wires of the nets over the changed cells made the first pass worse, not better (3,266 violations at a fifth of it, against 1,953 in run 026, which kept them). Neither step has a routed result yet; the next try takes the stopped pin's net too, or routes the whole block again from its guides.
+* The ECO on the routed top (`make top-eco-clock`, then `make top-eco`; specification, "Core clock tree"). Its timing repair, tried on run 024's extraction without routing, took setup from -80.9 to +2.0 ps with 59 resized cells and 104 hold buffers. Its clock step was routed on run 025 as run 027 (eb16216, 14 threads, `runs/018`): 132 cells legalized, 216 nets with changed pins and 1,122 nets over the changed cells routed again; the router's passes left 12,600 and 3,043 violations (of them 1,530 spacing markers on M1 and 1,041 on M2, which the passes that keep every wired net as an obstacle did not reduce), and its third pass stopped after 2 h 24 min in all with DRT-1231 on a scan enable pin without access point, with no database. Taking the wires of the nets over the changed cells made the first pass worse, not better (3,266 violations at a fifth of it, against 1,953 in run 026, which kept them). Neither step has a routed result yet; the next try takes the stopped pin's net too, or routes the whole block again from its guides. Run 028 (`runs/019`, on a new machine, rebuilt from 6c5dbcd) tried the clock step's corrections at the clock-tree stage instead, ahead of the balance, so that one route would start from the corrected tree: they ran (8 slice-pin buffers, 8 SRAM gates to ICGx4, 289 of 997 leaves moved) but the balance step's parasitic estimate then stopped with EST-0104 (inconsistent parasitics state), so that change is not in the flow and no tree database came out.
 * Top timing, extracted (run 025): setup -83.1 ps at SS on 15 endpoints, the crossbar's credit counters in the north band, whose path crosses the band through long-wire buffer chains since the lower density spread them; shift hold -18.8 ps on two scan inputs from `scan_in[19]`. Flat timing reads the same setup miss and also 1.6 ps of hold at FF inside the slices (`req_first_q[59]` scan inputs), whose own sign-off meets it by 2.8 ps.
 * Slew (run 025): 78 pins over 320 ps at SS, and 486 clock pins over 60 ps at TT (worst 171.6 ps). Read from run 024's extraction, the clock pins' causes are leaf buffers under the grant merge's FIFO entry gates standing 23 to 90 um from their registers, the SRAM gates (ICGx2) driving the macros' 25 fF clock pins, and two BUFx8 leaves that each drive four slices' pins across the spine (186 to 213 ps at TT); the ECO's clock step rebuilds all three.
 * Core clock skew across the hierarchy at SS: 120.3 ps against 100 ps on run 025 (88.8 ps at FF passes). The slices' clock pins differ by about 60 ps among themselves, behind the two leaves above and a balance buffer on one of them, and the top's own registers spread 72.5 ps; the ECO's clock step makes the slices' branch symmetric, and its result is to be measured on its own extraction.
