@@ -55,4 +55,6 @@ export SKIP_REPORT_METRICS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
+# Hold inside the slice read 4.4 ps worse in flat timing than in the slice's own sign-off (run 025: -1.6 ps
+# flat at FF against +2.8 ps alone), so the slice keeps 20 ps of hold margin.
+export HOLD_SLACK_MARGIN = 20

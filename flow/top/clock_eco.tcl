@@ -9,13 +9,16 @@
 # - leaves under the grant merge's FIFO entry gates, 60 to 177 ps: leaf buffers 30 to 90 um from the centroid
 #   of their registers, where the tree builder's topology put them
 # The procedures below rebuild the slices' branch as a symmetric tree with a buffer at each slice's pin, size up
-# the SRAM gates, and move far leaves to their registers. Every instance that they touch is left PLACED, so
+# the SRAM gates, and move far leaves to their registers. The flow's after-tree step (post_cts.tcl) calls them
+# on the new tree, ahead of the balance, so that the first route starts from the corrected tree; the routed
+# ECO's clock step then finds the slices' branch rebuilt and leaves it. The settings are global, since the flow
+# sources its hook scripts inside a procedure. Every instance that they touch is left PLACED, so
 # that eco.tcl legalizes it with the other new and resized cells, and every net whose pins change or move is
 # routed again there.
 
-set clock_eco_slice_buffer BUFx12f_ASAP7_75t_L
-set clock_eco_branch_buffer BUFx24_ASAP7_75t_L
-set clock_eco_sram_gate ICGx4_ASAP7_75t_R
+set ::clock_eco_slice_buffer BUFx12f_ASAP7_75t_L
+set ::clock_eco_branch_buffer BUFx24_ASAP7_75t_L
+set ::clock_eco_sram_gate ICGx4_ASAP7_75t_R
 # Buffers ahead of the slices' branch, where all eight slices share them. Run 024's extracted tree had the slices'
 # tap at 182 ps at SS and the slices' pins 125 to 186 ps behind it, at 308 to 368 ps, and their earliest registers
 # 234 to 239 ps after the pins, at 541.6 to 607.0 ps, against the top's registers at 511.4 to 586.7 ps; within
@@ -23,12 +26,12 @@ set clock_eco_sram_gate ICGx4_ASAP7_75t_R
 # BUFx24 stages over the same distances and a BUFx12f at the pin) is estimated at about 120 ps, which puts the
 # slices' earliest registers near 530 ps with no added delay; each BUFx4 would add about 25 ps. The estimate is
 # rough, so the figure is judged on the extraction after this step (clock-skew) and set again from there.
-set clock_eco_slice_delay 0
-set clock_eco_delay_buffer BUFx4_ASAP7_75t_L
+set ::clock_eco_slice_delay 0
+set ::clock_eco_delay_buffer BUFx4_ASAP7_75t_L
 # A slow leaf further than this from its registers' centroid (Manhattan, um) is moved onto it
-set clock_eco_leaf_distance 10.0
+set ::clock_eco_leaf_distance 10.0
 # Clock-pin slew, ps, at the slow corner, over which a leaf is moved or sized up
-set clock_eco_leaf_slew 60.0
+set ::clock_eco_leaf_slew 60.0
 
 proc clock_eco_dbu {um} {
   return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -118,6 +121,19 @@ proc clock_eco_slices {} {
   }
   if {[llength $slices] != 8} {
     utl::error FLW 970 "clock eco: [llength $slices] slices, not 8"
+  }
+  # Already rebuilt (after the tree): each slice has its pin buffer
+  set rebuilt 0
+  foreach slice $slices {
+    if {[$block findInst "clk_slice_[$slice getName]"] ne "NULL"} {
+      incr rebuilt
+    }
+  }
+  if {$rebuilt == 8} {
+    utl::info FLW 981 "clock eco: the slices' branch was rebuilt after the tree, and is left"
+    return
+  } elseif {$rebuilt != 0} {
+    utl::error FLW 982 "clock eco: $rebuilt of 8 slices have a pin buffer"
   }
   set leaves [dict create]
   foreach slice $slices {
@@ -311,4 +327,58 @@ proc clock_eco_leaves {slow_nets} {
     }
   }
   utl::info FLW 979 "clock eco: of [dict size $slow_nets] clock nets over the slew, $moved leaves moved onto their registers, $sized sized up, $other left (not a buffer's leaf net)"
+}
+
+# After the tree, before the balance: every leaf buffer of the tree builder (clkbuf_*) that drives only
+# registers and stands further than clock_eco_leaf_distance from their centroid moves onto it. Run 025's routed
+# tree had leaves 23 to 90 um from their registers under the merge's FIFO entry gates, where the clock-pin slew
+# exceeded the limit; the balance and the repair after it then work on the corrected leaves.
+proc clock_eco_far_leaves {} {
+  global clock_eco_leaf_distance
+  set block [ord::get_db_block]
+  set moved 0
+  set leaves 0
+  set farthest 0.0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set out [clock_eco_driver_of_inst $inst]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+      continue
+    }
+    set sx 0
+    set sy 0
+    set n 0
+    set leaf 1
+    foreach iterm [[$out getNet] getITerms] {
+      if {$iterm eq $out || [string match clkload* [[$iterm getInst] getName]]} {
+        continue
+      }
+      set load [[$iterm getInst] getMaster]
+      if {![$load isSequential] || [string match ICG* [$load getName]] || [$load isBlock]} {
+        set leaf 0
+        break
+      }
+      lassign [$iterm getAvgXY] ok x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      incr n
+    }
+    if {!$leaf || $n < 1} {
+      continue
+    }
+    incr leaves
+    set cx [expr {$sx / $n}]
+    set cy [expr {$sy / $n}]
+    lassign [$out getAvgXY] ok dx dy
+    set distance [clock_eco_um [expr {abs($cx - $dx) + abs($cy - $dy)}]]
+    if {$distance > $clock_eco_leaf_distance} {
+      clock_eco_place_center $inst $cx $cy
+      incr moved
+      set farthest [expr {max($farthest, $distance)}]
+    }
+  }
+  utl::info FLW 983 [format "clock eco: %d of %d leaves moved onto their registers, the farthest %.1f um away" \
+    $moved $leaves $farthest]
 }

@@ -80,7 +80,9 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 
 # Design repair fixes slew and load with a fifth to spare, since the router lengthens nets: run 018 left 282 pins
 # over the 320 ps limit at SS, the worst two on spine-to-north nets that the router took from 120 to 245 um.
-export SLEW_MARGIN = 20
+# Run 025, routed with 20, still had 78 pins over the limit at SS, the worst (u_csr/_3365_/B) at 411 ps on a
+# spine-to-north net, so slew is repaired with two fifths to spare.
+export SLEW_MARGIN = 40
 export CAP_MARGIN = 20
 
 # Scan chains by placement, one top segment ahead of each slice chain, evened out against the slice's own lengths
@@ -99,9 +101,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_TOP)/post_cts.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+# Setup is repaired after the tree and at global route with 80 ps to spare: the crossbar's credit counters in the
+# north band read +1.0 ps at run 024's global route and -80.9 ps on its extracted layout, a path of four long-wire
+# buffer chains whose estimate falls short of the extraction by about that much.
+export SETUP_SLACK_MARGIN = 80
 # clock_balance.tcl counts a slice's registers at its clock pin's arrival plus this much: the midpoint of the
-# slice's own insertion delay in its slow view, 185 to 243 ps (run 008).
-export CLOCK_SLICE_LATENCY = 214
+# slice's own insertion delay at SS, 185 to 243 ps in its slow view (run 008), and 197.7 to 222.9 ps on run
+# 029's extracted slice with an ideal edge at its clock pin.
+export CLOCK_SLICE_LATENCY = 210
 # Buffers of the trees below the taps and gates. Left to choose, the tree builder took BUFx24 throughout: run 022's
 # tree held 1,145 of them, 956 in the spine, where clock cells made up to 19% of the densest bins' area, and every
 # one of them toggles while the block idles. With these two, run 023's spine holds 174 instead of 418 um2 of tree

@@ -56,7 +56,7 @@ foreach inst [$block getInsts] {
 
 if {$::env(ECO_STEP) eq "clock"} {
   source $::env(FLOW_TOP)/clock_eco.tcl
-  set slow_clock_nets [clock_eco_slow_nets $clock_eco_leaf_slew]
+  set slow_clock_nets [clock_eco_slow_nets $::clock_eco_leaf_slew]
   clock_eco_slices
   clock_eco_sram_gates
   clock_eco_leaves $slow_clock_nets

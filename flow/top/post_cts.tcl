@@ -2,6 +2,14 @@
 # the slice uses too
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
+# The clock corrections that run 025's routed tree called for (clock_eco.tcl): the slices' branch rebuilt with a
+# buffer at each slice's pin, the SRAM gates sized up, far leaves moved onto their registers. The edits are made
+# in the database, so the estimate is made again before the balance's buffer insertion reads it.
+source $::env(FLOW_TOP)/clock_eco.tcl
+clock_eco_sram_gates
+clock_eco_slices
+clock_eco_far_leaves
+estimate_parasitics -placement
 source $::env(FLOW_TOP)/clock_balance.tcl
 source $::env(PROJECT_ROOT)/flow/dft/scan_reorder.tcl
 
