@@ -283,3 +283,14 @@ Each run has a short record beside this file.
      - 
      - 
      - ``019-top-rebuild-cts-corrections``
+   * - 029
+     - 3d63203 on a new machine (15 threads): slice hold margin 20 ps; the clock corrections in the top's tree stage; top setup margin 80 ps, slew margin 40%
+     - both
+     - slice: SIGNOFF PASS (setup +1.3 ps SS, hold +14.4 ps FF); top: tree (balance 1,503 buffers, 3,520 hold buffers) and global route (no overflow, setup +28.3 ps at the estimate); detailed route not finished at this commit
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``020-top-tree-corrections-route``

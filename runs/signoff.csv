@@ -8,18 +8,18 @@ pxa_slice,bench_virus_end_ns,2616
 pxa_slice,bench_virus_start_ns,960
 pxa_slice,bench_window_end_ns,3085
 pxa_slice,bench_window_start_ns,353
-pxa_slice,cell_area_um2,3231.18
+pxa_slice,cell_area_um2,3316.13
 pxa_slice,core_area_um2,5257.55
 pxa_slice,die_area_um2,5567.43
 pxa_slice,excepted_endpoints,0
 pxa_slice,exceptions,1
-pxa_slice,hold_slack_ns,0.002842
+pxa_slice,hold_slack_ns,0.014416
 pxa_slice,period_ns,1
-pxa_slice,power_mw,5.97746
-pxa_slice,setup_slack_ns,0.086078
+pxa_slice,power_mw,6.03451
+pxa_slice,setup_slack_ns,0.001276
 pxa_slice,synth_cells,25210
 pxa_slice,timed_endpoints,17446
-pxa_slice,wire_length_um,158129
+pxa_slice,wire_length_um,164504
 shortwing_pxa,bench_batch_grants_per_cycle,2.886
 shortwing_pxa,bench_grants_per_cycle,3.961
 shortwing_pxa,bench_idle_end_ns,4664
