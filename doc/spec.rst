@@ -564,20 +564,21 @@ The top therefore builds the core clock in three parts.
 - Taps by band and kind: the north band's free-running registers, its clock gates, the spine's free-running registers, its clock gates, and the eight slice clock pins, which face the spine.
   Each tap hangs from its band's trunk buffer, and the tree builder builds a tree below each tap and each clock gate with more than eight sinks, and nothing above them.
 - A balance step after the tree: every group of registers (those on one leaf buffer, or on a gate or tap directly) is brought to the latest group's mean arrival at SS by buffers ahead of its tap, gate or leaf, a tap taking what all groups below it need.
-  A slice counts as its pin's arrival plus 214 ps, the middle of its own insertion delay in its slow view (185 to 243 ps).
+  A slice counts as its pin's arrival plus 210 ps, the middle of its own insertion delay at SS (197.7 to 222.9 ps on the extracted slice of run 029).
 
 The latest groups are the SRAMs', which sit behind two gates (the lane's and their own), so every other group is delayed up to theirs.
 The flow scripts are ``flow/top/clock_trunk.tcl`` and ``flow/top/clock_balance.tcl``; the figures of the first full pass are in the run records.
 
 The balance step works on the tree builder's wire estimate, and the routed tree of the first full pass differed from it where wires are long: the slices' pins arrived 65 ps apart with edges of up to 213 ps (typical), behind two leaves that each drive four slices across the spine and a balance buffer on one of them.
-So the routed top takes a clock ECO before its timing ECO (``flow/top/clock_eco.tcl``), against the extracted layout:
+Three corrections (``flow/top/clock_eco.tcl``) therefore run in the tree stage itself, after the tree builder and ahead of the balance, so that the balance and the one route start from the corrected tree:
 
-- the slices' branch becomes a symmetric tree: its balance buffers go, its two leaves move to the middle of their four slices' pins and its root to the middle of the leaves, all as BUFx24, and each slice gets a BUFx12f at its pin;
+- the slices' branch becomes a symmetric tree: its two leaves move to the middle of their four slices' pins and its root to the middle of the leaves, all as BUFx24, and each slice gets a BUFx12f at its pin, which the balance then treats as that slice's own point;
 - the SRAMs' clock gates, which drive the macro's clock pin directly, become ICGx4;
-- a leaf buffer whose registers see more than 60 ps at SS moves onto their centroid, or is sized up where it already stands there.
+- every leaf buffer of the tree builder that stands further than 10 um from the centroid of its registers moves onto it.
 
-The timing ECO then runs on the clock ECO's own extraction.
-Both steps are written and were tried through legalization; the clock step was routed once (run 027), and its router stopped in its third pass on a pin without access point, so neither step has yet a routed result (run records, runs 025 to 027).
+The same procedures also serve an ECO on the routed top (``make top-eco-clock``), which takes the leaves whose registers see more than 60 ps at SS on the extracted layout; the slices' branch, once rebuilt in the tree stage, is left as it is.
+The timing ECO (``make top-eco``) runs on the extraction of the database before it.
+Run 025's ECO clock step was routed once (run 027), and its router stopped in its third pass on a pin without access point; with the corrections in the tree stage (run 029) the ECO is needed only for what the extraction still shows (run records, runs 025 to 029).
 
 Memories and test
 -----------------
