@@ -78,4 +78,19 @@ endpoints under the 80 ps margin with the worst at +28.3 ps, and hold repair put
 Top: detailed route
 -------------------
 
-``make top-route TOP_ROUTE_THREADS=15`` from this global route; not finished at this commit.
+``make top-route TOP_ROUTE_THREADS=15`` from this global route converged: 0 violations after nine passes in
+4 hours 15 minutes (22,501, 2,685, 1,580, 35, 3, 2, 1, 1, 0), 909,938 um of wire. The first pass left more
+than run 025's (19,869), and the last five passes, each on a few tiles, ran mostly on one thread for 8 to 15
+minutes apiece. ``make top-finish`` then filled, reported and streamed it (20 minutes); the flow's own
+report skips its timing metrics (``SKIP_REPORT_METRICS``), so it gives no slack.
+
+Own checks on the routed top
+----------------------------
+
+``make clock-skew`` (both levels' final netlists and the flow's SPEFs) passes at both corners: 77.7 ps at SS
+(the top's registers 479.7 to 547.2 ps, the slices' 518.3 to 557.3 ps, from a lane SRAM's ``mbist_fail`` to
+``u_slice5/entry_tile[0][30]``) and 65.6 ps at FF (run 025: 120.3 and 88.8 ps). The eight slices' registers
+now begin within 12.6 ps of each other at SS, where run 025's slice pins alone differed by about 60 ps.
+
+Not done on run 029 in this session: ``make top-handoff`` had started, and no ``signoff`` run, IR drop, idle
+power, MBIST or scan simulation ran on the routed top. The README keeps run 025's sign-off figures for the top.

@@ -286,7 +286,7 @@ Each run has a short record beside this file.
    * - 029
      - 3d63203 on a new machine (15 threads): slice hold margin 20 ps; the clock corrections in the top's tree stage; top setup margin 80 ps, slew margin 40%
      - both
-     - slice: SIGNOFF PASS (setup +1.3 ps SS, hold +14.4 ps FF); top: tree (balance 1,503 buffers, 3,520 hold buffers) and global route (no overflow, setup +28.3 ps at the estimate); detailed route not finished at this commit
+     - slice: SIGNOFF PASS (setup +1.3 ps SS, hold +14.4 ps FF); top: tree (balance 1,503 buffers, 3,520 hold buffers) and global route (no overflow, setup +28.3 ps at the estimate); detailed route to 0 violations in nine passes (4 h 15 min), finished and streamed; not signed off
      - 
      - 
      - 

@@ -5,7 +5,7 @@ Raster is spread over the dies, so the quads for one screen tile can come from a
 It is one top level, `shortwing_pxa`, with the link ports, eight 256x64 SRAMs for the pending queues, the crossbar, the grant merge and control and test, around eight copies of one hardened partition, the ordering slice `pxa_slice`.
 It targets ASAP7 at 1.0 GHz.
 
-**The design is not signed off.** The slice `pxa_slice` is signed off: a whole `signoff` run on its routed layout ends in `SIGNOFF PASS` (`runs/008`, again on run 018's rebuild of it at 41941de, at this commit's RTL in `runs/016`, and on run 029's rebuild with 20 ps of hold margin at 3d63203, `runs/020`). The top level is routed to convergence on its new floorplan (run 025, 307.96 x 311.31 um: the router ends with 0 violations), streamed with its hand-off views, and judged by `signoff` in all five modes: LVS, routing, equivalence and IR pass, and the kit's DRC deck finds no marker in the rules it judges on the 199 of 992 windows that sign-off samples, and timing, slew and skew miss by the figures below, which the ECO's two steps (written, tried up to legalization, not yet routed) are for (`runs/017`).
+**The design is not signed off.** The slice `pxa_slice` is signed off: a whole `signoff` run on its routed layout ends in `SIGNOFF PASS` (`runs/008`, again on run 018's rebuild of it at 41941de, at this commit's RTL in `runs/016`, and on run 029's rebuild with 20 ps of hold margin at 3d63203, `runs/020`). The top level is routed to convergence on its new floorplan (run 025, 307.96 x 311.31 um: the router ends with 0 violations), streamed with its hand-off views, and judged by `signoff` in all five modes: LVS, routing, equivalence and IR pass, and the kit's DRC deck finds no marker in the rules it judges on the 199 of 992 windows that sign-off samples, and timing and slew miss by the figures below (skew across the hierarchy now passes on run 029's routed rebuild, which is not yet signed off), which the ECO's two steps (written, tried up to legalization, not yet routed) are for (`runs/017`).
 
 The RTL is frozen at d159627 (see the specification, "RTL freeze"): from there on, an RTL change needs a reason from a report, a review finding or a failing test. One change has been made since, with its reason: the grant merge's clock gate split per slice (84c3414).
 
@@ -33,7 +33,7 @@ SS is the slow corner (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Core clock 1.0 GHz, slice | setup and hold met in every mode, SS and FF, extracted | run 029: setup +1.3 ps (SS, an input port's path: `req_first[0]` to `req_first_q[0]`), hold +14.4 ps (FF); `SIGNOFF PASS`. Run 008: +86.1 and +2.8 ps | `signoff run signoff/pxa_slice.toml --record` on run 029 at 3d63203 (`runs/020`); `runs/008` (2746e8c) |
 | Slice clock skew and slew | skew within the hierarchy's 100 ps, slew at most 60 ps | 25.0 ps skew, 24.7 ps slew, 250 ps latency | `runs/008` |
 | Core clock 1.0 GHz, top | setup and hold met in every mode, SS and FF, extracted | run 025: setup -83.1 ps (SS) on the crossbar's credit counters in the north band (15 endpoints, 459 ps in all), hold met at FF in the at-speed modes, shift hold -18.8 ps (SS, 2 endpoints); run 024: -80.9 and -19.6 ps: **missed** | `signoff` on run 025 at ca0ac60 (`runs/017`) |
-| Core skew across the hierarchy | at most 100 ps | 120.3 ps (SS) and 88.8 ps (FF) on run 025's routed tree, extracted (run 024: 123.9 and 93.0 ps): **missed at SS** | `make clock-skew` on run 025 (`runs/017`) |
+| Core skew across the hierarchy | at most 100 ps | run 029: 77.7 ps (SS) and 65.6 ps (FF) on the routed tree with the corrections in the tree stage, extracted; the eight slices' registers within 12.6 ps of each other at SS. Run 025: 120.3 and 88.8 ps, missed at SS | `make clock-skew` on run 029 (3d63203, `runs/020`); run 025 (`runs/017`) |
 | SLVT share | at most 32% of cells | 23.6% slice, 11.6% top, 21.4% overall | `make slvt-share` on run 025 |
 | Scan chains | 32, longest within 3% of mean | 32 chains of 900 and 901 flops with 34 lockup latches (top segments ahead of the slices' 4 x 604-605); all 32 shift through the final netlists, and the broken case fails on exactly its two chains | `make top-scan-sim` on runs 024 and 025, `make top-scan-broken` on run 024 |
 | Four-state reset | no control output unknown after reset | none unknown, on the RTL and on the synthesized netlists | `make reset-xcheck` on run 024's netlists |
@@ -59,7 +59,7 @@ Closed at this commit:
 * Own checks for what `signoff` does not measure, each seen to fail on its bad case: four-state reset, SLVT share, skew across the hierarchy, flat timing, floorplan targets (now following a chain through the buffer tree that reaches its next link), IR drop, idle power, MBIST on the netlist, and the MBIST description's consistency with the interface.
 * Equivalence of the routed top (run 024 at b23e67b, and again in run 025's sign-off): `equiv` proves all 2,760 macro inputs against the synthesized netlist and `rtl` all 10,148 registers against the RTL, in functional mode with `scan_en` at 0 and the slices' scan inputs held at 0, since the top's `scan_en` holds the slices' own scan enables low and the stitch rewires their scan inputs (`signoff --only equiv`, `--only rtl`).
 * Static IR drop on both rails within 3% at 1.25 times the virus load, top and slice together, on run 024 with each bump fed as its 16 um pad along the straps under it (f616516, `runs/017`), and again on run 025: VDD 1.78%, VSS 1.70%. Fed at one point a strap, VSS had read 4 to 5 mV over VDD everywhere on the die, from where the pad's centre fell against the M8 straps below.
-* The top's core clock in three parts (specification, "Core clock tree"): a trunk of our own with taps by band and kind, the tree builder below the taps and gates only, and a balance step after it. Routed to convergence and extracted on run 025, it reaches all registers of the hierarchy over 120.3 ps at SS and 88.8 ps at FF, where the stock tree had given 510 ps on placement parasitics.
+* The top's core clock in three parts (specification, "Core clock tree"): a trunk of our own with taps by band and kind, the tree builder below the taps and gates only, and a balance step after it, now with the three clock corrections ahead of the balance. Routed to convergence and extracted on run 029 (3d63203, `runs/020`), it reaches all registers of the hierarchy over 77.7 ps at SS and 65.6 ps at FF (`make clock-skew` passes; run 025 read 120.3 and 88.8 ps), where the stock tree had given 510 ps on placement parasitics.
 
 Open:
 
@@ -67,7 +67,6 @@ Open:
 * The ECO on the routed top (`make top-eco-clock`, then `make top-eco`; specification, "Core clock tree"). Its timing repair, tried on run 024's extraction without routing, took setup from -80.9 to +2.0 ps with 59 resized cells and 104 hold buffers. Its clock step was routed on run 025 as run 027 (eb16216, 14 threads, `runs/018`): 132 cells legalized, 216 nets with changed pins and 1,122 nets over the changed cells routed again; the router's passes left 12,600 and 3,043 violations (of them 1,530 spacing markers on M1 and 1,041 on M2, which the passes that keep every wired net as an obstacle did not reduce), and its third pass stopped after 2 h 24 min in all with DRT-1231 on a scan enable pin without access point, with no database. Taking the wires of the nets over the changed cells made the first pass worse, not better (3,266 violations at a fifth of it, against 1,953 in run 026, which kept them). Neither step has a routed result yet; the next try takes the stopped pin's net too, or routes the whole block again from its guides. Run 028 (`runs/019`, on a new machine, rebuilt from 6c5dbcd) tried the clock step's corrections at the clock-tree stage instead, ahead of the balance, so that one route would start from the corrected tree: they ran (8 slice-pin buffers, 8 SRAM gates to ICGx4, 289 of 997 leaves moved) but the balance step's parasitic estimate then stopped with EST-0104 (inconsistent parasitics state) and no tree database came out; the estimate is now made again after the edits, and the change is in the flow from 3d63203 (run 029).
 * Top timing, extracted (run 025): setup -83.1 ps at SS on 15 endpoints, the crossbar's credit counters in the north band, whose path crosses the band through long-wire buffer chains since the lower density spread them; shift hold -18.8 ps on two scan inputs from `scan_in[19]`. Flat timing reads the same setup miss and also 1.6 ps of hold at FF inside the slices (`req_first_q[59]` scan inputs), whose own sign-off meets it by 2.8 ps.
 * Slew (run 025): 78 pins over 320 ps at SS, and 486 clock pins over 60 ps at TT (worst 171.6 ps). Read from run 024's extraction, the clock pins' causes are leaf buffers under the grant merge's FIFO entry gates standing 23 to 90 um from their registers, the SRAM gates (ICGx2) driving the macros' 25 fF clock pins, and two BUFx8 leaves that each drive four slices' pins across the spine (186 to 213 ps at TT); the ECO's clock step rebuilds all three.
-* Core clock skew across the hierarchy at SS: 120.3 ps against 100 ps on run 025 (88.8 ps at FF passes). The slices' clock pins differ by about 60 ps among themselves, behind the two leaves above and a balance buffer on one of them, and the top's own registers spread 72.5 ps; the ECO's clock step makes the slices' branch symmetric, and its result is to be measured on its own extraction.
 * Weaknesses of the clock balance, found by reasoning and by run 016's reports: its buffers (1,443 in run 024) sit below the taps, on branches that two registers do not share, so the 5% derates cost the paths between groups more than on a tree of common trunks; they toggle every cycle, so they add to the idle power; and the targets come from one wire estimate (above).
 * Idle standard-cell power is 34.2% of the workload's on run 025's final netlists (29.17 of 85.27 mW, typical; the same on run 024), against 15%. In the slices (16.11 of 64.28 mW, 25.1%) the free-running input and grant registers and their clock tree set it; gating their data bits by their own valid bits is the expected fix and needs the slice to be implemented again (specification, Power). At the top (13.07 of 21.00 mW) the free-running registers, the tree and the balance buffers keep toggling; the smaller tree buffers of run 024 took it from 13.48 mW only.
 * The slice's fast-corner hold margin was thin (+2.8 ps) and flat timing on run 025 read -1.6 ps on slice scan inputs (-2.5 ps on run 024); the slice now keeps 20 ps of hold margin, and run 029's slice signs off with +14.4 ps of hold at FF, but its setup margin fell to +1.3 ps at SS on an input port's path (`req_first[0]`), whose budget the hold buffers on the slice's inputs now share. Flat timing has not yet been run on run 029.
