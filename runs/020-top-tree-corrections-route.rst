@@ -92,7 +92,7 @@ Own checks on the routed top
 ``u_slice5/entry_tile[0][30]``) and 65.6 ps at FF (run 025: 120.3 and 88.8 ps). The eight slices' registers
 now begin within 12.6 ps of each other at SS, where run 025's slice pins alone differed by about 60 ps.
 
-``make flat-timing`` (not finished when the session ended; func and shift read at both corners): func at FF
+``make flat-timing`` (not finished when the session ended; func, shift, capture and mbist read at both corners): func at FF
 passes (setup +92.6 ps, hold +0.6 ps), shift passes at both corners (hold +9.7 ps SS, +6.0 ps FF, where
 run 025's sign-off read -18.8 ps at SS), and func at SS fails on three endpoints:
 
@@ -105,8 +105,9 @@ run 025's sign-off read -18.8 ps at SS), and func at SS fails on three endpoints
 The first is a half-cycle path from the top's lockup latch ``scan_lockup_7`` (launched at the falling edge)
 through three long-wire buffers into ``u_slice0``'s scan input, where the slice's hold repair at its new
 20 ps margin put four hold buffers (``u_slice0/hold4984`` and others, about 180 ps in all). The crossbar's
-credit counters, run 025's worst setup path, no longer appear among the misses. Capture, mbist and tap were
-not read before the session's end. Nothing was changed for these paths yet.
+credit counters, run 025's worst setup path, no longer appear among the misses. Capture and mbist read the
+same figures as func at both corners (setup -135.8 ps and TNS -139.0 ps at SS; hold +0.6 ps at FF); tap was not
+read before the session's end. Nothing was changed for these paths yet.
 
 Not done on run 029 in this session: ``make top-handoff`` had started, and no ``signoff`` run, IR drop, idle
 power, MBIST or scan simulation ran on the routed top. The README keeps run 025's sign-off figures for the top.

@@ -69,7 +69,7 @@ Open:
 * Slew (run 025): 78 pins over 320 ps at SS, and 486 clock pins over 60 ps at TT (worst 171.6 ps). Read from run 024's extraction, the clock pins' causes are leaf buffers under the grant merge's FIFO entry gates standing 23 to 90 um from their registers, the SRAM gates (ICGx2) driving the macros' 25 fF clock pins, and two BUFx8 leaves that each drive four slices' pins across the spine (186 to 213 ps at TT); the ECO's clock step rebuilds all three.
 * Weaknesses of the clock balance, found by reasoning and by run 016's reports: its buffers (1,443 in run 024) sit below the taps, on branches that two registers do not share, so the 5% derates cost the paths between groups more than on a tree of common trunks; they toggle every cycle, so they add to the idle power; and the targets come from one wire estimate (above).
 * Idle standard-cell power is 34.2% of the workload's on run 025's final netlists (29.17 of 85.27 mW, typical; the same on run 024), against 15%. In the slices (16.11 of 64.28 mW, 25.1%) the free-running input and grant registers and their clock tree set it; gating their data bits by their own valid bits is the expected fix and needs the slice to be implemented again (specification, Power). At the top (13.07 of 21.00 mW) the free-running registers, the tree and the balance buffers keep toggling; the smaller tree buffers of run 024 took it from 13.48 mW only.
-* The slice's fast-corner hold margin was thin (+2.8 ps) and flat timing on run 025 read -1.6 ps on slice scan inputs (-2.5 ps on run 024); the slice now keeps 20 ps of hold margin, and run 029's slice signs off with +14.4 ps of hold at FF, but its setup margin fell to +1.3 ps at SS on an input port's path (`req_first[0]`), whose budget the hold buffers on the slice's inputs now share. Flat timing on run 029's routed top passes hold at FF (+0.6 ps inside the slices), but in func at SS a half-cycle path from the top's `scan_lockup_7` into `u_slice0`'s scan input misses setup by 135.8 ps, lengthened by the slice's hold buffers on that input (`runs/020`); capture, mbist and tap were not read before the session's end.
+* The slice's fast-corner hold margin was thin (+2.8 ps) and flat timing on run 025 read -1.6 ps on slice scan inputs (-2.5 ps on run 024); the slice now keeps 20 ps of hold margin, and run 029's slice signs off with +14.4 ps of hold at FF, but its setup margin fell to +1.3 ps at SS on an input port's path (`req_first[0]`), whose budget the hold buffers on the slice's inputs now share. Flat timing on run 029's routed top passes hold at FF (+0.6 ps inside the slices), but in func at SS a half-cycle path from the top's `scan_lockup_7` into `u_slice0`'s scan input misses setup by 135.8 ps, lengthened by the slice's hold buffers on that input (`runs/020`); capture and mbist read the same, and tap was not read before the session's end.
 * The bench's virus run has all four ports granting in 971 of its 1,656 cycles, so it is lighter than "all ports full".
 * Two mutants survive within the bars: a term of the slice's clock-gate enable (`credit_away`), which no port-level test distinguishes, and the reset term of a lane's queue gate, which changes power only.
 * Top synthesis gives 36,332 standard cells against the planned 16,000 (spine registers and 128 grant FIFO entries); `signoff`'s size check passes it.
