@@ -138,11 +138,16 @@ top-eco-clock: $(TOP_RESULTS)/6_final.odb
 		ECO_STEP=clock ECO_BASE_ODB=$(TOP_RESULTS)/6_final.odb ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))
 	$(TOP_ORFS) FLOW_VARIANT=eco_clock do-6_report do-gds
 
+# The timing step mends the slow clock nets itself by splitting, sizing and moving (clock_eco_mend_slow_nets),
+# so it may also start from the flow's final database (TOP_ECO_BASE), as run 030 did, with one route after it.
+TOP_ECO_BASE ?= $(TOP_ECO_CLOCK_RESULTS)/6_final.odb
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/shortwing_pxa/eco
+
 top-eco:
 	$(TOP_ECO_CHECK)
-	@test -f $(TOP_ECO_CLOCK_RESULTS)/6_final.odb || { echo "top-eco: run make top-eco-clock first"; exit 1; }
+	@test -f $(TOP_ECO_BASE) || { echo "top-eco: $(TOP_ECO_BASE) is missing (make top-eco-clock writes it)"; exit 1; }
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_eco_timing \
-		ECO_STEP=timing ECO_BASE_ODB=$(TOP_ECO_CLOCK_RESULTS)/6_final.odb ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))
+		ECO_STEP=timing ECO_BASE_ODB=$(TOP_ECO_BASE) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Hand-off views: GDS, abstract, Liberty per corner, netlist, parasitics, constraints and scan chains

@@ -14,9 +14,12 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_BASE_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
-source $::env(FLOW_SDC_FILE)
+# The parasitics come before the constraints, so that the port budgets refer to the register that the extracted
+# arrivals put nearest the mean, as in sign-off (run 029's sign-off found input hold misses at FF against that
+# register, which the flow's estimate had not chosen).
 read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
+source $::env(FLOW_SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
 puts "before the ECO:"
@@ -64,6 +67,10 @@ if {$::env(ECO_STEP) eq "clock"} {
 
 # Repair
 if {$::env(ECO_STEP) eq "timing"} {
+  # The clock nets over the slew, by splitting, sizing and moving only (clock_eco.tcl), ahead of the repair
+  source $::env(FLOW_TOP)/clock_eco.tcl
+  clock_eco_mend_slow_nets [clock_eco_slow_nets $::clock_eco_leaf_slew]
+
   # Hold first, then setup, both with the flow's margins.
   # Slew and load first, since run 018 left pins over the slew limit on nets that the router had lengthened
   repair_design
@@ -120,7 +127,7 @@ check_placement -verbose
 # them, had 1,953 violations in the first fifth of the router's first pass. Run 027 takes their wires too: it
 # had more, not fewer (3,266 at that point, 12,600 after the first pass, 3,043 after the second, of them 1,530
 # spacing markers on M1 and 1,041 on M2 that the second pass did not reduce), and its third pass stopped with
-# DRT-1231 (a scan enable pin without access point). So this selection did not serve; it stays as run 027 ran.
+# DRT-1231 (a scan enable pin without access point). So this selection did not serve; it runs only with ECO_REROUTE_CROSSING set to 1, as run 027 ran.
 proc eco_nets_over_cells {block insts bin} {
   set boxes {}
   set bins [dict create]
@@ -177,7 +184,11 @@ foreach inst [$block getInsts] {
     lappend changed_insts $inst
   }
 }
-set crossing [eco_nets_over_cells $block $changed_insts [expr {5 * [$block getDbUnitsPerMicron]}]]
+# Run 030 keeps those wires (ECO_REROUTE_CROSSING 0), as run 026 did, which had the fewer violations.
+set crossing {}
+if {[info exists ::env(ECO_REROUTE_CROSSING)] && $::env(ECO_REROUTE_CROSSING)} {
+  set crossing [eco_nets_over_cells $block $changed_insts [expr {5 * [$block getDbUnitsPerMicron]}]]
+}
 
 # Wires of the changed nets
 set after [net_pins $block]
