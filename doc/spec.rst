@@ -607,7 +607,8 @@ ASAP7 scan flops have only an inverted output, so chains invert.
 Shift runs at 100 MHz and capture at speed.
 
 The lockup latch in front of a slice opens on the low phase, so at the core clock the bit would have half a period to reach the slice's first scan flop.
-That path matters only while ``scan_en`` is 1, which happens in shift alone, so the at-speed modes time its setup as false from ``core_clk`` and keep its hold.
+That path matters only while ``scan_en`` is 1, which happens in shift alone, so the at-speed modes time its setup as false and keep its hold.
+The exception ends on the slices' scan input pins, which are endpoints where the slices are read as their Liberty views; the flat timing check links both levels' netlists, where those pins are hierarchical and bound a path only as a through point, so there the same exception names them with ``-through`` (the check sets ``::flat_read``), and the check fails on any constraint that names a pin the flat read does not take as a start or end point.
 The slice's sign-off proves the claim: its ``rtl`` check finds its final netlist equal to the RTL, register by register, with ``scan_en`` at 0, and the RTL reads no ``scan_in``.
 The two latches on ``reg_clk`` keep the register port's crossing bound instead.
 

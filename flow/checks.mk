@@ -100,6 +100,9 @@ $(CHECKS_FLAT)/shortwing_pxa_cts.v: $(TOP_RESULTS)/4_cts.odb
 define flat_verdict
 	grep -h '^$(1) \|^FAIL \|^PASS $(3)' $(2); \
 	if grep -q 'not found' $(2); then echo "FAIL $(1): a constraint matches nothing"; grep 'not found' $(2); exit 1; fi; \
+	if grep -q 'is not a valid \(start\|end\)point' $(2); then \
+		echo "FAIL $(1): a constraint names a pin that the flat read does not take"; \
+		grep 'is not a valid \(start\|end\)point' $(2) | head -n 5; exit 1; fi; \
 	grep -q '^PASS $(1) ' $(2)
 endef
 
@@ -161,6 +164,18 @@ flat-timing-case:
 			echo "flat-timing-case: the hold miss into the slices was not caught at $$corner (exit $$status)"; exit 1; \
 		fi; \
 	done
+	FLOW_HOME=$(FLOW_HOME) FLAT_CORNER=slow FLAT_MODE=case FLAT_STAGE=cts FLAT_SLICES=8 \
+		FLAT_TOP_NETLIST=tests/cases/flat_late_slice_clock.v FLAT_SLICE_NETLIST=tests/cases/flat_late_slice_clock.v \
+		FLAT_TOP_SPEF= FLAT_SLICE_SPEF= FLAT_SDC="tests/cases/flat_late_slice_clock.sdc tests/cases/flat_hier_endpoint.sdc" \
+		sta -no_splash -exit scripts/flat_timing.tcl > $(CHECKS_FLAT)/flat_timing_case_hier.log 2>&1; \
+	( $(call flat_verdict,flat_timing,$(CHECKS_FLAT)/flat_timing_case_hier.log) ) > $(CHECKS_FLAT)/flat_timing_case_hier.txt; \
+		status=$$?; cat $(CHECKS_FLAT)/flat_timing_case_hier.txt; \
+		if [ $$status -ne 0 ] && grep -q '^FAIL flat_timing: a constraint names a pin that the flat read does not take' \
+			$(CHECKS_FLAT)/flat_timing_case_hier.txt; then \
+			echo "flat-timing-case: the exception at a hierarchical pin was rejected, as it must be"; \
+		else \
+			echo "flat-timing-case: the exception at a hierarchical pin was not rejected (exit $$status)"; exit 1; \
+		fi
 
 # Checks on the final netlists and databases: static drop at the virus load, idle power and MBIST through the TAP
 FINAL_THREADS ?= 2

@@ -44,6 +44,8 @@ if {$::env(FLAT_TOP_SPEF) eq "" || $::env(FLAT_SLICE_SPEF) eq ""} {
 
 # Constraints
 set ::clock_tree_built $tree
+# Both levels are linked as netlists, so the slices' pins are hierarchical (see the at-speed exceptions)
+set ::flat_read 1
 foreach sdc $::env(FLAT_SDC) {
   source $sdc
 }

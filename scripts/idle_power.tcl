@@ -34,6 +34,8 @@ foreach slice $slices {
 }
 
 set ::clock_tree_built [expr {$::env(IDLE_STAGE) eq "routed"}]
+# Both levels are linked as netlists, so the slices' pins are hierarchical (see the at-speed exceptions)
+set ::flat_read 1
 source $::env(IDLE_SDC)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
