@@ -67,8 +67,9 @@ if {$::env(ECO_STEP) eq "clock"} {
 
 # Repair
 if {$::env(ECO_STEP) eq "timing"} {
-  # The clock nets over the slew, by splitting, sizing and moving only (clock_eco.tcl), ahead of the repair
+  # The clock nets over the slew, by splitting, sizing and moving only (clock_eco_routed.tcl), ahead of the repair
   source $::env(FLOW_TOP)/clock_eco.tcl
+  source $::env(FLOW_TOP)/clock_eco_routed.tcl
   clock_eco_mend_slow_nets [clock_eco_slow_nets $::clock_eco_leaf_slew]
 
   # Hold first, then setup, both with the flow's margins.
