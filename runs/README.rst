@@ -294,3 +294,25 @@ Each run has a short record beside this file.
      - 
      - 
      - ``020-top-tree-corrections-route``
+   * - 029 (sign-off)
+     - run 029's top as built at 3d63203, judged at ad043d8 (DRC deck in a run of its own)
+     - top
+     - ``signoff`` in all five modes: lvs, routing, drc, equiv, rtl, gatesim, ir, crossings, power (76.4 mW) and the constraint checks pass; slack, clocks (19 clock pins over 60 ps at TT, worst 72.4) and electrical (1 pin at 321.6 ps) open
+     - -20.5 (7 output ports)
+     - -59.2
+     - -13.9 (FF, 216 input-port paths)
+     - 0
+     - 0 in judged rules (199 of 992 windows)
+     - 7,869
+     - ``021-top-signoff-eco``
+   * - 030
+     - 0fea7f6, then bc728e4: the routed ECO's timing step from run 029's final database against its sign-off parasitics, mending the slow clock nets itself
+     - top
+     - ECO: 625 hold buffers, 17 resized, 4 leaves split, 6 sized, 1 SRAM gate moved; first try (no padding) stopped after two router passes (4,351, 3,402 violations, 2,074 of them M1 spacing that did not move); second try with the flow's padding routing when the session's records landed
+     - +0.2 (the ECO's own view)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``021-top-signoff-eco``

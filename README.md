@@ -5,11 +5,11 @@ Raster is spread over the dies, so the quads for one screen tile can come from a
 It is one top level, `shortwing_pxa`, with the link ports, eight 256x64 SRAMs for the pending queues, the crossbar, the grant merge and control and test, around eight copies of one hardened partition, the ordering slice `pxa_slice`.
 It targets ASAP7 at 1.0 GHz.
 
-**The design is not signed off.** The slice `pxa_slice` is signed off: a whole `signoff` run on its routed layout ends in `SIGNOFF PASS` (`runs/008`, again on run 018's rebuild of it at 41941de, at this commit's RTL in `runs/016`, and on run 029's rebuild with 20 ps of hold margin at 3d63203, `runs/020`). The top level is routed to convergence on its new floorplan (run 025, 307.96 x 311.31 um: the router ends with 0 violations), streamed with its hand-off views, and judged by `signoff` in all five modes: LVS, routing, equivalence and IR pass, and the kit's DRC deck finds no marker in the rules it judges on the 199 of 992 windows that sign-off samples, and timing and slew miss by the figures below (skew across the hierarchy now passes on run 029's routed rebuild, which is not yet signed off), which the ECO's two steps (written, tried up to legalization, not yet routed) are for (`runs/017`).
+**The design is not signed off.** The slice `pxa_slice` is signed off: a whole `signoff` run on its routed layout ends in `SIGNOFF PASS` (`runs/008`, again on run 018's rebuild of it at 41941de, at this commit's RTL in `runs/016`, and on run 029's rebuild with 20 ps of hold margin at 3d63203, `runs/020`). The top level of run 029 (rebuilt at 3d63203, routed to convergence, streamed, hand-off views) has been judged by `signoff` in all five modes (`runs/021`): LVS, routing, the DRC deck (no marker in its judged rules on the 199 of 992 windows it draws), equivalence, gate-level simulation, IR, crossings and every constraint check pass, and it misses by 20.5 ps of setup on 7 output ports, 13.9 ps of hold at FF on 216 input-port paths, one pin 1.6 ps over the slew limit and 19 clock pins over 60 ps at TT (worst 72.4 ps). The routed ECO against these misses (run 030) was still routing when this commit landed. Of the project's own checks, idle power misses (34.4%) and flat timing misses by 0.7 ps on the same output as sign-off.
 
 The RTL is frozen at d159627 (see the specification, "RTL freeze"): from there on, an RTL change needs a reason from a report, a review finding or a failing test. One change has been made since, with its reason: the grant merge's clock gate split per slice (84c3414).
 
-![Top level routed to convergence, run 025: the spine between the slice rows, the north band with the lanes' logic between their SRAMs, and no router violation left; the picture is the routing view of the flow's final report (`make top-finish`)](doc/images/top_routed.png)
+![Top level routed to convergence, run 029: the spine between the slice rows, the north band with the lanes' logic between their SRAMs, and no router violation left; the picture is the routing view that the flow's final report writes (`make top-finish`, `final_routing.webp.png`), copied unchanged](doc/images/top_routed.png)
 
 ## Targets and results
 
@@ -26,21 +26,21 @@ SS is the slow corner (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Coverage | 90% of lines and branches | 568 of 568 lines, 270 of 270 branches | `signoff --only coverage` (a6f27ef) |
 | Slice size | planned 25,000 cells | 25,210 synthesized at `RESIDENT_CONTEXTS` = 24 | `runs/001` (a09dfed) |
 | Top size | planned 16,000 cells | 36,332 synthesized (slices and SRAMs as macros); 47,228 standard cells (7,329 um2) at global route in run 024, of them 1,443 clock balance buffers and 3,904 hold buffers | `signoff --only size` passes on run 024; `runs/016` |
-| Whole block | about 216,000 cells | 257,188 standard cells routed (8 x 26,245 slice + 47,228 top) | `make slvt-share` on runs 024 and 025 |
+| Whole block | about 216,000 cells | 219,641 cells by sign-off's count over both levels; 269,521 standard cells routed with the slices' and the top's tree, hold and repair buffers (8 x 27,413 slice + 50,217 top), physical-only cells left out | `signoff` on run 029 (`runs/021`); `make slvt-share` on run 029 |
 | Slice outline | 58% utilization, aspect at most 1.3 | 57.7%, 66.9 x 83.2 um, 1.24 | `runs/004` (a09dfed) |
 | Block outline | aspect at most 1.5, channels at most 10 um | 307.96 x 311.31 um, 1.011; channels 9.86 um; spine 70.20 um, north band 60.21 um | `scripts/check_floorplan.py` on run 024's floorplan (e16c3ff) |
 | Top placed timing (trial goal) | WNS no worse than -50 ps at SS | +58.4 ps, TNS 0 (run 014, with the flow's setup repair run in memory); run 009 read -170.9 ps before that repair and +1.9 ps after | `make top-timing` (`runs/009`, `runs/013`) |
 | Core clock 1.0 GHz, slice | setup and hold met in every mode, SS and FF, extracted | run 029: setup +1.3 ps (SS, an input port's path: `req_first[0]` to `req_first_q[0]`), hold +14.4 ps (FF); `SIGNOFF PASS`. Run 008: +86.1 and +2.8 ps | `signoff run signoff/pxa_slice.toml --record` on run 029 at 3d63203 (`runs/020`); `runs/008` (2746e8c) |
 | Slice clock skew and slew | skew within the hierarchy's 100 ps, slew at most 60 ps | 25.0 ps skew, 24.7 ps slew, 250 ps latency | `runs/008` |
-| Core clock 1.0 GHz, top | setup and hold met in every mode, SS and FF, extracted | run 025: setup -83.1 ps (SS) on the crossbar's credit counters in the north band (15 endpoints, 459 ps in all), hold met at FF in the at-speed modes, shift hold -18.8 ps (SS, 2 endpoints); run 024: -80.9 and -19.6 ps: **missed** | `signoff` on run 025 at ca0ac60 (`runs/017`) |
+| Core clock 1.0 GHz, top | setup and hold met in every mode, SS and FF, extracted | run 029: setup -20.5 ps (SS) on 7 of 170 output ports (`dd2_gnt_data[27]`), hold -13.9 ps (FF) on 216 input-port paths into the north band's ingress registers; the register paths meet both (run 025's -83.1 ps on the credit counters and -18.8 ps of shift hold are gone). Flat timing of both levels: -0.7 ps at SS on `dd2_gnt_data[27]`, hold +0.6 ps at FF: **missed** | `signoff` on run 029 at ad043d8 (`runs/021`); `make flat-timing` on run 029 at 539e0b7 |
 | Core skew across the hierarchy | at most 100 ps | run 029: 77.7 ps (SS) and 65.6 ps (FF) on the routed tree with the corrections in the tree stage, extracted; the eight slices' registers within 12.6 ps of each other at SS. Run 025: 120.3 and 88.8 ps, missed at SS | `make clock-skew` on run 029 (3d63203, `runs/020`); run 025 (`runs/017`) |
-| SLVT share | at most 32% of cells | 23.6% slice, 11.6% top, 21.4% overall | `make slvt-share` on run 025 |
+| SLVT share | at most 32% of cells | 22.6% slice, 12.5% top, 20.7% overall | `make slvt-share` on run 029 |
 | Scan chains | 32, longest within 3% of mean | 32 chains of 900 and 901 flops with 34 lockup latches (top segments ahead of the slices' 4 x 604-605); all 32 shift through the final netlists, and the broken case fails on exactly its two chains | `make top-scan-sim` on runs 024 and 025, `make top-scan-broken` on run 024 |
 | Four-state reset | no control output unknown after reset | none unknown, on the RTL and on the synthesized netlists | `make reset-xcheck` on run 024's netlists |
-| Static IR drop | 3% per rail at 1.25 x virus load, top plus slice | VDD 12.46 mV (1.78%), VSS 11.93 mV (1.70%) at u_slice2, of which 4.84 and 4.23 mV inside the slice, with each bump fed as its 16 um pad (run 024 with one feed point a strap: VDD 2.42%, VSS 3.10%); sign-off's own drop at the workload passes | `make ir-drop` on runs 024 (f616516) and 025, the same figures (`runs/017`); `signoff` `ir` on run 025 |
-| Idle standard-cell power | at most 15% of the workload's | 34.2% on run 025's final netlists (29.17 of 85.27 mW, typical): slices 25.1%, top 62% (13.07 of 20.99 mW), as on run 024: **missed** | `make idle-power` on runs 024 and 025 |
-| MBIST through the TAP on the netlist | passes | passes on run 025's final netlists of both levels (and run 024's): done 2,900 ns after the start bit, no fail flag | `make mbist-netlist` on runs 024 and 025 |
-| DRC, LVS, antennas | clean | slice: 0 in judged rules, LVS clean, no antenna violation; top (run 025): the router ends with 0 violations, `signoff` `routing` and `lvs` pass, the DRC deck finds no marker in its judged rules on the 199 of 992 windows that sign-off draws (121,533 markers lie in 18 rules that sign-off leaves unjudged, as stock blocks break them too); the kit has no antenna rules (`antenna` N/A) | `runs/008`; `signoff` on run 025 (`runs/017`) |
+| Static IR drop | 3% per rail at 1.25 x virus load, top plus slice | run 029: VDD 11.75 mV (1.68%), VSS 12.01 mV (1.72%) at u_slice2, each bump fed as its 16 um pad; sign-off's own drop at the workload 0.80% | `make ir-drop` on run 029; `signoff` `ir` on run 029 (`runs/021`); runs 024 and 025 read 1.78% and 1.70% |
+| Idle standard-cell power | at most 15% of the workload's | run 029: 34.4% (30.34 of 88.24 mW, typical): slices 24.7% (16.04 of 64.89 mW), top 61% (14.29 of 23.35 mW); runs 024 and 025 read 34.2%: **missed** | `make idle-power` on run 029 |
+| MBIST through the TAP on the netlist | passes | passes on run 029's final netlists of both levels (STATUS 0xa0: done, no fail flag), as on runs 024 and 025 | `make mbist-netlist` on run 029 |
+| DRC, LVS, antennas | clean | slice: 0 in judged rules, LVS clean, no antenna violation; top (run 029): the router ends with 0 violations, `signoff` `routing` and `lvs` pass, and `drc` passes: no marker in its judged rules on the 199 of 992 windows that sign-off draws (122,802 markers lie in 18 rules that sign-off leaves unjudged, as stock blocks break them too); the kit has no antenna rules (`antenna` N/A) | `runs/008`; `signoff` on run 029 (`runs/021`; `drc` alone, 2 jobs, 2 h 35 min) |
 
 ## Closed and open
 
@@ -53,8 +53,8 @@ Closed at this commit:
 * The slice: routed, finished and streamed, its views written one corner per session (`make slice-abstract`), its hand-off folder built by `make slice-handoff`, and a whole `signoff` run ending in `SIGNOFF PASS`, again on the rebuild of run 018 and at this commit's RTL.
 * Both levels build from a clean checkout to GDS with their hand-off folders (`make slice-handoff`, then `make top-dp top-cts top-grt top-route top-finish top-handoff`): run 018 took 3 hours 10 minutes on 15 cores, slice first (`runs/015`); run 024's top took about 1 hour from placement to global route with 4 threads per stage, and run 025's converged route 3 hours 23 minutes with 12 (`runs/016`, `runs/017`). Run 025's hand-off folder holds its GDS, LEF, Liberty at SS, TT and FF (one corner per session), netlist, SPEF, SDC and scan description.
 * The top's floorplan for routability (e16c3ff): spine 70 um and north band 60 um, placement density 0.35, tree buffers BUFx4 and BUFx8, the egress port registers beside their pins. Judged at global route over five runs from one synthesis, it took the spine's densest bin from 76% to 53% and the router's first pass from 24,523 violations in 96 minutes to 19,869 in 45 (`runs/016`).
-* The top's detailed route converges (run 025, `runs/017`): from run 024's global route the router reached 0 violations in eight passes and 3 hours 23 minutes with 12 threads (19,869, 2,527, 1,293, 37, 7, 6, 6, 0), 794,399 um of wire; the flow now routes to convergence by default.
-* `signoff` on the routed top in all five modes (run 025, ca0ac60, every check but the RTL-only `bench`, `coverage` and `mutants`, which ran at 84c3414 on the same RTL): `routing`, `lvs`, `equiv`, `rtl`, `gatesim` (every bench run on the final netlist), `structure`, `crossings`, `placement`, `grid`, `macros`, `power`, `ir`, `parasitics`, `corners`, `sdc`, `constrained` and `exceptions` pass, and the DRC deck finds no marker in its judged rules on the 199 of 992 windows that sign-off draws.
+* The top's detailed route converges (run 025, `runs/017`): from run 024's global route the router reached 0 violations in eight passes and 3 hours 23 minutes with 12 threads (19,869, 2,527, 1,293, 37, 7, 6, 6, 0), 794,399 um of wire; the flow now routes to convergence by default. Run 029's rebuild converged too, in nine passes and 4 hours 15 minutes with 15 threads (22,501 to 0), 909,938 um of wire (`runs/020`).
+* `signoff` on the routed top in all five modes (run 029 at ad043d8, `runs/021`; every check but `bench`, `coverage` and `mutants`, which ran on the same RTL at 84c3414, with the DRC deck in a run of its own): `routing`, `lvs`, `drc`, `equiv`, `rtl`, `gatesim` (every bench run on the final netlist), `structure`, `crossings`, `placement`, `grid`, `macros`, `power` (76.4 mW), `ir`, `parasitics`, `corners`, `sdc`, `constrained` and `exceptions` pass. Run 025 had passed the same set (`runs/017`).
 * Scan at the top in its own flow: flops swapped by query (TAP and reset synchronizers kept plain, with their reasons in the configuration), 32 placement-ordered chains with lockup latches, reordered by clock leaf after the tree with each lockup moved beside its new leaf; scan and MBIST descriptions built by make. Shift drops hold only on the register port's D-pin crossings, with the reasoning in the specification's Scan section.
 * Own checks for what `signoff` does not measure, each seen to fail on its bad case: four-state reset, SLVT share, skew across the hierarchy, flat timing, floorplan targets (now following a chain through the buffer tree that reaches its next link), IR drop, idle power, MBIST on the netlist, and the MBIST description's consistency with the interface.
 * Equivalence of the routed top (run 024 at b23e67b, and again in run 025's sign-off): `equiv` proves all 2,760 macro inputs against the synthesized netlist and `rtl` all 10,148 registers against the RTL, in functional mode with `scan_en` at 0 and the slices' scan inputs held at 0, since the top's `scan_en` holds the slices' own scan enables low and the stitch rewires their scan inputs (`signoff --only equiv`, `--only rtl`).
@@ -63,13 +63,12 @@ Closed at this commit:
 
 Open:
 
-* Run 029 (3d63203, `runs/020`) rebuilds the whole block with the clock corrections in the top's tree stage, ahead of the balance (specification, "Core clock tree"): the tree stage and global route completed (no overflow, setup +28.3 ps at the estimate with the new 80 ps repair margin), and its detailed route had reached 35 violations after four passes at this commit; no routed figure or sign-off of it is quoted yet, so the top's figures above stay run 025's.
-* The ECO on the routed top (`make top-eco-clock`, then `make top-eco`; specification, "Core clock tree"). Its timing repair, tried on run 024's extraction without routing, took setup from -80.9 to +2.0 ps with 59 resized cells and 104 hold buffers. Its clock step was routed on run 025 as run 027 (eb16216, 14 threads, `runs/018`): 132 cells legalized, 216 nets with changed pins and 1,122 nets over the changed cells routed again; the router's passes left 12,600 and 3,043 violations (of them 1,530 spacing markers on M1 and 1,041 on M2, which the passes that keep every wired net as an obstacle did not reduce), and its third pass stopped after 2 h 24 min in all with DRT-1231 on a scan enable pin without access point, with no database. Taking the wires of the nets over the changed cells made the first pass worse, not better (3,266 violations at a fifth of it, against 1,953 in run 026, which kept them). Neither step has a routed result yet; the next try takes the stopped pin's net too, or routes the whole block again from its guides. Run 028 (`runs/019`, on a new machine, rebuilt from 6c5dbcd) tried the clock step's corrections at the clock-tree stage instead, ahead of the balance, so that one route would start from the corrected tree: they ran (8 slice-pin buffers, 8 SRAM gates to ICGx4, 289 of 997 leaves moved) but the balance step's parasitic estimate then stopped with EST-0104 (inconsistent parasitics state) and no tree database came out; the estimate is now made again after the edits, and the change is in the flow from 3d63203 (run 029).
-* Top timing, extracted (run 025): setup -83.1 ps at SS on 15 endpoints, the crossbar's credit counters in the north band, whose path crosses the band through long-wire buffer chains since the lower density spread them; shift hold -18.8 ps on two scan inputs from `scan_in[19]`. Flat timing reads the same setup miss and also 1.6 ps of hold at FF inside the slices (`req_first_q[59]` scan inputs), whose own sign-off meets it by 2.8 ps.
-* Slew (run 025): 78 pins over 320 ps at SS, and 486 clock pins over 60 ps at TT (worst 171.6 ps). Read from run 024's extraction, the clock pins' causes are leaf buffers under the grant merge's FIFO entry gates standing 23 to 90 um from their registers, the SRAM gates (ICGx2) driving the macros' 25 fF clock pins, and two BUFx8 leaves that each drive four slices' pins across the spine (186 to 213 ps at TT); the ECO's clock step rebuilds all three.
+* Top timing and slew, extracted (run 029, `runs/021`): setup -20.5 ps at SS on 7 of 170 output ports (the die-to-die grant data, `dd2_gnt_data[27]` worst); hold -13.9 ps at FF on 216 input-port paths into the north band's ingress registers, which stand about 75 ps behind the register that the port budget refers to (the flow's estimate had chosen another reference, so its hold repair left them); one pin at 321.6 ps against 320 ps; 19 clock pins over 60 ps at TT (worst 72.4 ps), on two leaves whose registers lie in two groups 130 um apart, one compact leaf, and one SRAM whose gate stands 19.8 um from its pin.
+* The routed ECO against these (run 030, `make top-eco` from the flow's final database, `runs/021`): its timing step now mends the clock nets itself and reads sign-off's parasitics before the constraints; on run 029 it put in 625 hold buffers, resized 17 cells for the outputs' setup (+0.2 ps in its own view), split 4 leaves, sized up 6 and moved the SRAM gate. Its first route, legalized without the flow's one-site padding, kept 2,074 M1 spacing markers through two passes (4,351 then 3,402 violations, 1 h 19 min each) and was stopped; the second, with the padding, was in its first pass when this commit landed, so the ECO has no routed result yet and the top's figures above are run 029's. Runs 026 and 027 (`runs/018`) had tried the ECO's older clock step on run 025 and stopped in routing.
+* The ECO's read of sign-off's SPEF finds 268 lines in each corner's file, on the tree builder's cloned clock gates (`clone_1_u_grant_merge/...`) and their nets, naming unknown nets and instances (STA-1648, STA-1650), since their names hold a `/` that the database reader takes as a hierarchy divider, so the ECO times those nets without parasitics; sign-off's own timing log on run 029 (func, SS) has no such warning.
 * Weaknesses of the clock balance, found by reasoning and by run 016's reports: its buffers (1,443 in run 024) sit below the taps, on branches that two registers do not share, so the 5% derates cost the paths between groups more than on a tree of common trunks; they toggle every cycle, so they add to the idle power; and the targets come from one wire estimate (above).
-* Idle standard-cell power is 34.2% of the workload's on run 025's final netlists (29.17 of 85.27 mW, typical; the same on run 024), against 15%. In the slices (16.11 of 64.28 mW, 25.1%) the free-running input and grant registers and their clock tree set it; gating their data bits by their own valid bits is the expected fix and needs the slice to be implemented again (specification, Power). At the top (13.07 of 21.00 mW) the free-running registers, the tree and the balance buffers keep toggling; the smaller tree buffers of run 024 took it from 13.48 mW only.
-* The slice's fast-corner hold margin was thin (+2.8 ps) and flat timing on run 025 read -1.6 ps on slice scan inputs (-2.5 ps on run 024); the slice now keeps 20 ps of hold margin, and run 029's slice signs off with +14.4 ps of hold at FF, but its setup margin fell to +1.3 ps at SS on an input port's path (`req_first[0]`), whose budget the hold buffers on the slice's inputs now share. Flat timing on run 029's routed top passes hold at FF (+0.6 ps inside the slices), but in func at SS a half-cycle path from the top's `scan_lockup_7` into `u_slice0`'s scan input misses setup by 135.8 ps, lengthened by the slice's hold buffers on that input (`runs/020`); capture and mbist read the same, and tap was not read before the session's end.
+* Idle standard-cell power is 34.4% of the workload's on run 029's final netlists (30.34 of 88.24 mW, typical; 34.2% on runs 024 and 025), against 15%. In the slices (16.04 of 64.89 mW, 24.7%) the free-running input and grant registers and their clock tree set it; gating their data bits by their own valid bits is the expected fix and needs the slice to be implemented again (specification, Power). At the top (14.29 of 23.35 mW) the free-running registers, the tree and the 1,503 balance buffers keep toggling; the top's idle power alone is 16.2% of the whole workload's, so the slices alone cannot bring the block under 15%, and the top's RTL needs gating too, with the whole block implemented again.
+* The slice's fast-corner hold margin was thin (+2.8 ps) and flat timing on run 025 read -1.6 ps on slice scan inputs; the slice now keeps 20 ps of hold margin, and run 029's slice signs off with +14.4 ps of hold at FF, but its setup margin fell to +1.3 ps at SS on an input port's path (`req_first[0]`), whose budget the hold buffers on the slice's inputs now share. Flat timing on run 029 first read -135.8 ps on the half-cycle path from the top's `scan_lockup_7` into `u_slice0`'s scan input, a path the at-speed constraints declare false; the flat read had dropped that exception, which named hierarchical pins as endpoints, with a warning the check passed over. The exception now names them as through points in the flat read, the check fails on such a warning, and the path is excepted in both reads (`runs/021`).
 * The bench's virus run has all four ports granting in 971 of its 1,656 cycles, so it is lighter than "all ports full".
 * Two mutants survive within the bars: a term of the slice's clock-gate enable (`credit_away`), which no port-level test distinguishes, and the reset term of a lane's queue gate, which changes power only.
 * Top synthesis gives 36,332 standard cells against the planned 16,000 (spine registers and 128 grant FIFO entries); `signoff`'s size check passes it.
@@ -107,7 +106,7 @@ The project needs the machine's installed tools: OpenROAD-flow-scripts with Open
 | `make top-place`, `make top-cts`, `make top-route`, `make top-finish`, `make top-handoff` | the top level stage by stage, to GDS and its hand-off folder |
 | `make scan`, `make mbist-description` | scan chain descriptions with shift simulations, and the MBIST description |
 | `make own-checks`, `make final-checks` | the project's own checks (reset, SLVT share, skew, flat timing; IR drop, idle power, MBIST on the netlist) |
-| `make top-eco-clock`, `make top-eco` | the ECO on the routed top in its two steps, the clock tree and then timing, each against the parasitics of a sign-off run on the step before (`ECO_SPEF_DIR`) |
+| `make top-eco-clock`, `make top-eco` | the ECO on the routed top: the clock step, and the timing step, which mends the slow clock nets itself and may start from the flow's final database (`TOP_ECO_BASE`); each against the parasitics of a sign-off run on its base (`ECO_SPEF_DIR`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and every own check |
 
 The test command that CI runs is `make test`.
