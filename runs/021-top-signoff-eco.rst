@@ -90,6 +90,8 @@ above) and bc728e4:
   16.04, top 14.29), 34.4%. FAIL, as on runs 024 and 025 (34.2%). The top's idle power alone is 16.2% of the
   workload's, so the block cannot reach 15% without RTL gating at both levels and a new implementation.
 - ``make mbist-netlist``: ``STATUS register 0x000000a0``, ``PASS mbist_netlist``.
+- ``make top-scan-sim`` on the scan description that run 029's hand-off built: ``scan sim shortwing_pxa: 32 chains,
+  1029 shift cycles, 0 failing``. The broken-chain case was not run again (it ran on run 024).
 
 Run 030: the routed ECO against run 029's misses
 ------------------------------------------------

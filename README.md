@@ -35,7 +35,7 @@ SS is the slow corner (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Core clock 1.0 GHz, top | setup and hold met in every mode, SS and FF, extracted | run 029: setup -20.5 ps (SS) on 7 of 170 output ports (`dd2_gnt_data[27]`), hold -13.9 ps (FF) on 216 input-port paths into the north band's ingress registers; the register paths meet both (run 025's -83.1 ps on the credit counters and -18.8 ps of shift hold are gone). Flat timing of both levels: -0.7 ps at SS on `dd2_gnt_data[27]`, hold +0.6 ps at FF: **missed** | `signoff` on run 029 at ad043d8 (`runs/021`); `make flat-timing` on run 029 at 539e0b7 |
 | Core skew across the hierarchy | at most 100 ps | run 029: 77.7 ps (SS) and 65.6 ps (FF) on the routed tree with the corrections in the tree stage, extracted; the eight slices' registers within 12.6 ps of each other at SS. Run 025: 120.3 and 88.8 ps, missed at SS | `make clock-skew` on run 029 (3d63203, `runs/020`); run 025 (`runs/017`) |
 | SLVT share | at most 32% of cells | 22.6% slice, 12.5% top, 20.7% overall | `make slvt-share` on run 029 |
-| Scan chains | 32, longest within 3% of mean | 32 chains of 900 and 901 flops with 34 lockup latches (top segments ahead of the slices' 4 x 604-605); all 32 shift through the final netlists, and the broken case fails on exactly its two chains | `make top-scan-sim` on runs 024 and 025, `make top-scan-broken` on run 024 |
+| Scan chains | 32, longest within 3% of mean | 32 chains of 900 and 901 flops with 34 lockup latches (top segments ahead of the slices' 4 x 604-605); all 32 shift through run 029's final netlists (1,029 shift cycles, 0 failing), and the broken case fails on exactly its two chains | `make top-scan-sim` on run 029 (and runs 024, 025), `make top-scan-broken` on run 024 |
 | Four-state reset | no control output unknown after reset | none unknown, on the RTL and on the synthesized netlists | `make reset-xcheck` on run 024's netlists |
 | Static IR drop | 3% per rail at 1.25 x virus load, top plus slice | run 029: VDD 11.75 mV (1.68%), VSS 12.01 mV (1.72%) at u_slice2, each bump fed as its 16 um pad; sign-off's own drop at the workload 0.80% | `make ir-drop` on run 029; `signoff` `ir` on run 029 (`runs/021`); runs 024 and 025 read 1.78% and 1.70% |
 | Idle standard-cell power | at most 15% of the workload's | run 029: 34.4% (30.34 of 88.24 mW, typical): slices 24.7% (16.04 of 64.89 mW), top 61% (14.29 of 23.35 mW); runs 024 and 025 read 34.2%: **missed** | `make idle-power` on run 029 |
