@@ -97,7 +97,8 @@ Run 030: the routed ECO against run 029's misses
 ------------------------------------------------
 
 ``make top-eco TOP_ECO_BASE=<run 029's final database> ECO_SPEF_DIR=<sign-off's parasitics of it>`` (10
-threads, flow at 0fea7f6, then bc728e4). The timing step was changed for it:
+threads, flow at 0fea7f6, then bc728e4; the second try's parasitics came from ``signoff run --only parasitics``
+on the same database, identical but for the date line). The timing step was changed for it:
 
 - It mends the clock nets over 60 ps at SS itself (``clock_eco_mend_slow_nets``, now in
   ``flow/top/clock_eco_routed.tcl``), by splitting, sizing and moving only, so that one route follows: a leaf
@@ -143,4 +144,24 @@ cell by a site on each side (``CELL_PAD_IN_SITES_DETAIL_PLACEMENT``), and the EC
 first try was stopped and the step now sets the same padding before it legalizes (bc728e4).
 
 Second try. The same repair, legalized with the padding (largest move 12.2 um, no failure), 1,288 nets to route
-again.
+again. Its first pass took 1 h 22 min and ended with more violations, not fewer, and the same M1 count:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 4893.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Metal Spacing     2074   1266      0     82      0     40      0     16      0      7      0      0
+   Short                0    196     16    199      1     94     12    101      0     42      0     21
+
+So the padding is not the cause. A count that no change to the ECO's cells moves points at the base database
+itself: the ECO starts from the flow's final database, which the fill-cell, fill and finish steps wrote after
+the route's last check (0 violations on the route's own database). That is to be checked next, with the
+router's check on the unchanged final database. The second try was stopped after its first pass, since the
+session could not hold the rest of its route and a sign-off; the ECO has no routed result, and the top's
+figures stay run 029's.
+
+What stands for the next ECO: the repair itself looks sound in its own view (hold and the outputs' setup met
+with 642 changed cells), but every routed ECO so far (runs 026, 027 and 030) has spent over an hour a pass on
+the whole die without converging, and the fixed M1 markers would stop any of them. A route of the whole block
+again from the global route, with the port hold margin raised so that the flow itself meets the input hold that
+sign-off reads, is the other way (4 h 15 min for run 029's route).

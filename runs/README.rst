@@ -308,7 +308,7 @@ Each run has a short record beside this file.
    * - 030
      - 0fea7f6, then bc728e4: the routed ECO's timing step from run 029's final database against its sign-off parasitics, mending the slow clock nets itself
      - top
-     - ECO: 625 hold buffers, 17 resized, 4 leaves split, 6 sized, 1 SRAM gate moved; first try (no padding) stopped after two router passes (4,351, 3,402 violations, 2,074 of them M1 spacing that did not move); second try with the flow's padding routing when the session's records landed
+     - ECO: 625 hold buffers, 17 resized, 4 leaves split, 6 sized, 1 SRAM gate moved; first try (no padding) stopped after two router passes (4,351, 3,402 violations, 2,074 of them M1 spacing that did not move); second try with the flow's padding stopped after its first pass (4,893 violations, the same 2,074 on M1); no routed result
      - +0.2 (the ECO's own view)
      - 
      - 

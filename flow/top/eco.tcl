@@ -118,9 +118,10 @@ foreach inst [$block getInsts] {
 utl::info FLW 952 "eco: $changed new, resized or moved cells to legalize"
 # With the flow's padding of one site either side, as its own detailed placement had. Run 030's first try
 # legalized its 653 new and changed cells without it, and its router ended each of its first two passes with
-# 2,074 spacing markers on M1, where no net is routed (MIN_ROUTING_LAYER is M2): markers that no routing pass
-# moved, as run 027's 1,530 on M1 after its second pass. Cells packed closer than the flow had placed them are
-# the suspected cause, which the second try tests.
+# 2,074 spacing markers on M1, where no net is routed (MIN_ROUTING_LAYER is M2); run 027 had 1,530 there after
+# its second pass. The second try, with the padding, ended its first pass with the same 2,074, so the padding
+# is not their cause: a count that no change to the ECO's cells moves points at the base database itself
+# (fill and finish run after the route's last check), which is still to be checked.
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
