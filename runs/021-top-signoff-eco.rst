@@ -153,10 +153,14 @@ again. Its first pass took 1 h 22 min and ended with more violations, not fewer,
    Metal Spacing     2074   1266      0     82      0     40      0     16      0      7      0      0
    Short                0    196     16    199      1     94     12    101      0     42      0     21
 
-So the padding is not the cause. A count that no change to the ECO's cells moves points at the base database
-itself: the ECO starts from the flow's final database, which the fill-cell, fill and finish steps wrote after
-the route's last check (0 violations on the route's own database). That is to be checked next, with the
-router's check on the unchanged final database. The second try was stopped after its first pass, since the
+So the padding is not the cause. The router's own check (``drt::check_drc``, 12 threads, an OpenROAD probe not
+committed) on run 029's unchanged final database, the ECO's starting point, finds no M1 marker, so the ECO's
+steps make them (the cells' removal of fillers, the wires it takes off 1,282 nets, or the incremental global
+route), which is still to be found. The same check finds 589 markers elsewhere on that database, where the
+route's last pass had reported 0 on its own (the fill-cell and finish steps run after it): 308 on M2, 203 on
+M3, 32 on M4, 41 on M5 and 5 on M6, of them 381 end-of-line keep-outs, 90 spacings, 57 corner spacings, 47
+end-of-line spacings and 14 minimum widths, all a few nanometres across. Sign-off's ``routing`` and ``drc``
+pass on that database; the markers are listed here as a finding that neither explains. The second try was stopped after its first pass, since the
 session could not hold the rest of its route and a sign-off; the ECO has no routed result, and the top's
 figures stay run 029's.
 

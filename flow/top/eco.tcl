@@ -120,8 +120,8 @@ utl::info FLW 952 "eco: $changed new, resized or moved cells to legalize"
 # legalized its 653 new and changed cells without it, and its router ended each of its first two passes with
 # 2,074 spacing markers on M1, where no net is routed (MIN_ROUTING_LAYER is M2); run 027 had 1,530 there after
 # its second pass. The second try, with the padding, ended its first pass with the same 2,074, so the padding
-# is not their cause: a count that no change to the ECO's cells moves points at the base database itself
-# (fill and finish run after the route's last check), which is still to be checked.
+# is not their cause; the router's own check on the unchanged final database finds no M1 marker, so one of the
+# steps above makes them (record 021).
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement

@@ -5,7 +5,7 @@ Raster is spread over the dies, so the quads for one screen tile can come from a
 It is one top level, `shortwing_pxa`, with the link ports, eight 256x64 SRAMs for the pending queues, the crossbar, the grant merge and control and test, around eight copies of one hardened partition, the ordering slice `pxa_slice`.
 It targets ASAP7 at 1.0 GHz.
 
-**The design is not signed off.** The slice `pxa_slice` is signed off: a whole `signoff` run on its routed layout ends in `SIGNOFF PASS` (`runs/008`, again on run 018's rebuild of it at 41941de, at this commit's RTL in `runs/016`, and on run 029's rebuild with 20 ps of hold margin at 3d63203, `runs/020`). The top level of run 029 (rebuilt at 3d63203, routed to convergence, streamed, hand-off views) has been judged by `signoff` in all five modes (`runs/021`): LVS, routing, the DRC deck (no marker in its judged rules on the 199 of 992 windows it draws), equivalence, gate-level simulation, IR, crossings and every constraint check pass, and it misses by 20.5 ps of setup on 7 output ports, 13.9 ps of hold at FF on 216 input-port paths, one pin 1.6 ps over the slew limit and 19 clock pins over 60 ps at TT (worst 72.4 ps). The routed ECO against these misses (run 030) has no routed result: its router kept 2,074 M1 spacing markers through every pass, with or without padding (`runs/021`). Of the project's own checks, idle power misses (34.4%) and flat timing misses by 0.7 ps on the same output as sign-off.
+**The design is not signed off.** The slice `pxa_slice` is signed off: a whole `signoff` run on its routed layout ends in `SIGNOFF PASS` (`runs/008`, again on run 018's rebuild of it at 41941de, at this commit's RTL in `runs/016`, and on run 029's rebuild with 20 ps of hold margin at 3d63203, `runs/020`). The top level of run 029 (rebuilt at 3d63203, routed to convergence, streamed, hand-off views) has been judged by `signoff` in all five modes (`runs/021`): LVS, routing, the DRC deck (no marker in its judged rules on the 199 of 992 windows it draws), equivalence, gate-level simulation, IR, crossings and every constraint check pass, and it misses by 20.5 ps of setup on 7 output ports, 13.9 ps of hold at FF on 216 input-port paths, one pin 1.6 ps over the slew limit and 19 clock pins over 60 ps at TT (worst 72.4 ps). The routed ECO against these misses (run 030) has no routed result: its router kept 2,074 M1 spacing markers through every pass, with or without padding, which the unchanged database does not have (`runs/021`). Of the project's own checks, idle power misses (34.4%) and flat timing misses by 0.7 ps on the same output as sign-off.
 
 The RTL is frozen at d159627 (see the specification, "RTL freeze"): from there on, an RTL change needs a reason from a report, a review finding or a failing test. One change has been made since, with its reason: the grant merge's clock gate split per slice (84c3414).
 
@@ -64,7 +64,7 @@ Closed at this commit:
 Open:
 
 * Top timing and slew, extracted (run 029, `runs/021`): setup -20.5 ps at SS on 7 of 170 output ports (the die-to-die grant data, `dd2_gnt_data[27]` worst); hold -13.9 ps at FF on 216 input-port paths into the north band's ingress registers, which stand about 75 ps behind the register that the port budget refers to (the flow's estimate had chosen another reference, so its hold repair left them); one pin at 321.6 ps against 320 ps; 19 clock pins over 60 ps at TT (worst 72.4 ps), on two leaves whose registers lie in two groups 130 um apart, one compact leaf, and one SRAM whose gate stands 19.8 um from its pin.
-* The routed ECO against these (run 030, `make top-eco` from the flow's final database, `runs/021`): its timing step now mends the clock nets itself and reads sign-off's parasitics before the constraints; on run 029 it put in 625 hold buffers, resized 17 cells for the outputs' setup (+0.2 ps in its own view), split 4 leaves, sized up 6 and moved the SRAM gate. Its first route, legalized without the flow's one-site padding, kept 2,074 M1 spacing markers through two passes (4,351 then 3,402 violations, 1 h 19 min each) and was stopped; the second, with the padding, ended its first pass with 4,893 and the same 2,074 on M1, a layer that carries no routing, so their cause is not the ECO's placement and is to be looked for in the final database it starts from (fill and finish run after the route's last check). It was stopped there, so the ECO has no routed result and the top's figures above are run 029's. Runs 026 and 027 (`runs/018`) had tried the ECO's older clock step on run 025 and stopped in routing.
+* The routed ECO against these (run 030, `make top-eco` from the flow's final database, `runs/021`): its timing step now mends the clock nets itself and reads sign-off's parasitics before the constraints; on run 029 it put in 625 hold buffers, resized 17 cells for the outputs' setup (+0.2 ps in its own view), split 4 leaves, sized up 6 and moved the SRAM gate. Its first route, legalized without the flow's one-site padding, kept 2,074 M1 spacing markers through two passes (4,351 then 3,402 violations, 1 h 19 min each) and was stopped; the second, with the padding, ended its first pass with 4,893 and the same 2,074 on M1, a layer that carries no routing, so their cause is not the ECO's placement; the router's own check on the unchanged final database finds none on M1 (and 589 small markers on M2 to M6 that sign-off's `routing` and `drc` do not report), so one of the ECO's other steps makes them, still to be found. It was stopped there, so the ECO has no routed result and the top's figures above are run 029's. Runs 026 and 027 (`runs/018`) had tried the ECO's older clock step on run 025 and stopped in routing.
 * The ECO's read of sign-off's SPEF finds 268 lines in each corner's file, on the tree builder's cloned clock gates (`clone_1_u_grant_merge/...`) and their nets, naming unknown nets and instances (STA-1648, STA-1650), since their names hold a `/` that the database reader takes as a hierarchy divider, so the ECO times those nets without parasitics; sign-off's own timing log on run 029 (func, SS) has no such warning.
 * Weaknesses of the clock balance, found by reasoning and by run 016's reports: its buffers (1,443 in run 024) sit below the taps, on branches that two registers do not share, so the 5% derates cost the paths between groups more than on a tree of common trunks; they toggle every cycle, so they add to the idle power; and the targets come from one wire estimate (above).
 * Idle standard-cell power is 34.4% of the workload's on run 029's final netlists (30.34 of 88.24 mW, typical; 34.2% on runs 024 and 025), against 15%. In the slices (16.04 of 64.89 mW, 24.7%) the free-running input and grant registers and their clock tree set it; gating their data bits by their own valid bits is the expected fix and needs the slice to be implemented again (specification, Power). At the top (14.29 of 23.35 mW) the free-running registers, the tree and the 1,503 balance buffers keep toggling; the top's idle power alone is 16.2% of the whole workload's, so the slices alone cannot bring the block under 15%, and the top's RTL needs gating too, with the whole block implemented again.
