@@ -264,10 +264,18 @@ module pxa_grant_merge
       end
     end
 
-    always_ff @(posedge core_clk) begin
-      if (pick_valid_q) begin
-        port_data[die] <= {pick_grant.tile_high, pick_grant.tile_low[2:0] ^ pick_index_q, pick_grant.tile_low, pick_grant.count, pick_grant.first};
-      end
+    // The data bits are clocked only in the cycle after a pick
+    logic port_clk;
+
+    pxa_clock_gate u_port_gate (
+      .clk         (core_clk),
+      .enable      (pick_valid_q),
+      .test_enable (scan_en),
+      .gated_clk   (port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+      port_data[die] <= {pick_grant.tile_high, pick_grant.tile_low[2:0] ^ pick_index_q, pick_grant.tile_low, pick_grant.count, pick_grant.first};
     end
   end
 

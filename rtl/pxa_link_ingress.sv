@@ -1,13 +1,15 @@
-// One die's link ingress. Each word is sampled into the port register on the free clock and
-// checked in the next cycle against the credits that the die holds. A request goes on to the
-// pending queue, and a retire mark or error word is absorbed here with its credit owed back at
-// once. Owed credits are sent one per cycle, so a request's credit goes back only once the
-// crossbar has taken the request from the queue or its bypass.
+// One die's link ingress. Each word is sampled into the port register (the valid bit on the free
+// clock, the data bits clocked with it) and checked in the next cycle against the credits that
+// the die holds. A request goes on to the pending queue, and a retire mark or error word is
+// absorbed here with its credit owed back at once. Owed credits are sent one per cycle, so a
+// request's credit goes back only once the crossbar has taken the request from the queue or its
+// bypass.
 module pxa_link_ingress
   import pxa_pkg::*;
 (
   input  logic               core_clk,
   input  logic               core_rst_n,
+  input  logic               scan_en,
   input  logic               links_closed,
 
   // Link pins
@@ -46,7 +48,19 @@ module pxa_link_ingress
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // The data bits are clocked only with the valid bit that comes with them, straight from the pin,
+  // so the first word after any idle time is caught, and a die's idle data never reaches the lane.
+  // They are read only with port_valid.
+  logic data_clk;
+
+  pxa_clock_gate u_data_gate (
+    .clk         (core_clk),
+    .enable      (req_valid),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     port_data <= req_data;
   end
 

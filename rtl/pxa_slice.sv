@@ -35,7 +35,7 @@ module pxa_slice
 
   assign scan_out = '0;
 
-  // Input register (stage 4, free clock)
+  // Input register (stage 4). The valid, wake and credit bits run on the free clock.
   logic                      rst_n_q;
   logic                      req_wake_q;
   logic [DIES-1:0]           req_valid_q;
@@ -64,11 +64,41 @@ module pxa_slice
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    req_tile_q <= req_tile;
-    req_first_q <= req_first;
-    req_count_q <= req_count;
-    wm_seq_q <= wm_seq;
+  // The data bits are clocked only when they can change what the slice does: a die's request
+  // fields in the cycles that bring its valid bit, and its watermark when the value on the pins
+  // differs from the register (and throughout reset). A request's fields are read only with
+  // req_valid_q, so a field register that holds its last request is never read stale, and a
+  // watermark register that is not clocked already holds the value on the pins.
+  logic [DIES-1:0] req_clk;
+  logic [DIES-1:0] wm_clk;
+  logic [DIES-1:0] wm_change;
+
+  for (genvar d = 0; d < DIES; d++) begin : g_input
+    assign wm_change[d] = (wm_seq[SEQ_W*d +: SEQ_W] != wm_seq_q[SEQ_W*d +: SEQ_W]) || !rst_n_q;
+
+    pxa_clock_gate u_req_gate (
+      .clk         (core_clk),
+      .enable      (req_valid[d]),
+      .test_enable (scan_en),
+      .gated_clk   (req_clk[d])
+    );
+
+    pxa_clock_gate u_wm_gate (
+      .clk         (core_clk),
+      .enable      (wm_change[d]),
+      .test_enable (scan_en),
+      .gated_clk   (wm_clk[d])
+    );
+
+    always_ff @(posedge req_clk[d]) begin
+      req_tile_q[TILE_W*d +: TILE_W] <= req_tile[TILE_W*d +: TILE_W];
+      req_first_q[SEQ_W*d +: SEQ_W] <= req_first[SEQ_W*d +: SEQ_W];
+      req_count_q[COUNT_W*d +: COUNT_W] <= req_count[COUNT_W*d +: COUNT_W];
+    end
+
+    always_ff @(posedge wm_clk[d]) begin
+      wm_seq_q[SEQ_W*d +: SEQ_W] <= wm_seq[SEQ_W*d +: SEQ_W];
+    end
   end
 
   // Queue entries (gated clock)
@@ -85,7 +115,8 @@ module pxa_slice
   logic [SEQ_W-1:0]            next_first [DIES];
   logic [DIES-1:0]             head_watermark_ok;
 
-  // Grant register and credit counters (free clock)
+  // Grant register and credit counters. The valid, credit and counter bits run on the free clock,
+  // and the grant's fields and issued counts on the queue clock.
   logic [DIES-1:0]           gnt_valid_q;
   logic [DIES-1:0]           req_credit_q;
   logic [DIES*TILE_W-1:0]    gnt_tile_q;
@@ -108,13 +139,16 @@ module pxa_slice
     end
   end
 
+  // A returning grant credit opens the gate too, so that the record of grants away, which moves
+  // on a credit, never misses one, whatever the merge sends.
   assign gate_enable = !rst_n_q
                     || req_wake_q
                     || (|req_valid_q)
                     || any_entry
                     || (|gnt_valid_q)
                     || (|req_credit_q)
-                    || (|credit_away);
+                    || (|credit_away)
+                    || (|gnt_credit_q);
 
   pxa_clock_gate u_clock_gate (
     .clk         (core_clk),
@@ -303,12 +337,14 @@ module pxa_slice
   // credits. A grant to die d waits in the merge for die e only while an earlier grant of its tile
   // to die e may still be there, which is exactly the case where the ports could reorder them.
   // A credit comes back after its grant has left the FIFO, so the record errs only toward holding.
+  // The record runs on the queue clock: it moves only on a grant, which needs a queue entry, or on
+  // a returning credit, and the gate is open in both cases.
   logic [TILE_W-1:0]        away_tile [DIES][GRANT_CREDITS];
   logic [GRANT_CREDITS-1:0] away_valid [DIES];
   logic [GRANT_CREDITS-1:0] away_write [DIES];
   logic [GRANT_CREDITS-1:0] away_read [DIES];
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge queue_clk) begin
     for (int d = 0; d < DIES; d++) begin
       if (!rst_n_q) begin
         away_write[d] <= GRANT_CREDITS'(1);
@@ -326,7 +362,7 @@ module pxa_slice
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge queue_clk) begin
     for (int d = 0; d < DIES; d++) begin
       for (int k = 0; k < GRANT_CREDITS; k++) begin
         if (grant[d] && away_write[d][k]) begin
@@ -356,7 +392,6 @@ module pxa_slice
     if (!rst_n_q) begin
       gnt_valid_q <= '0;
       req_credit_q <= '0;
-      issued_q <= '0;
       for (int d = 0; d < DIES; d++) begin
         credit_q[d] <= CREDIT_W'(GRANT_CREDITS);
       end
@@ -365,12 +400,25 @@ module pxa_slice
       req_credit_q <= grant;
       for (int d = 0; d < DIES; d++) begin
         credit_q[d] <= credit_q[d] + CREDIT_W'(gnt_credit_q[d]) - CREDIT_W'(grant[d]);
+      end
+    end
+  end
+
+  // The issued counts move only with gnt_valid_q, which holds the gate open, so they run on the
+  // queue clock. The grant's fields run on it too: in a cycle after an edge that the gate held
+  // back, gnt_valid_q is 0, since a grant needs a queue entry and so an open gate, and the merge
+  // reads the fields only with gnt_valid.
+  always_ff @(posedge queue_clk) begin
+    if (!rst_n_q) begin
+      issued_q <= '0;
+    end else begin
+      for (int d = 0; d < DIES; d++) begin
         issued_q[ISSUE_W*d +: ISSUE_W] <= issued_q[ISSUE_W*d +: ISSUE_W] + ISSUE_W'(gnt_valid_q[d]);
       end
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge queue_clk) begin
     gnt_hold_q <= head_hold;
     for (int d = 0; d < DIES; d++) begin
       gnt_tile_q[TILE_W*d +: TILE_W] <= head_tile[d];

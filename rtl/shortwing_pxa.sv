@@ -135,6 +135,7 @@ module shortwing_pxa
     pxa_link_ingress u_ingress (
       .core_clk           (core_clk),
       .core_rst_n         (core_reset_n),
+      .scan_en            (scan_en),
       .links_closed       (links_closed),
       .req_valid          (link_req_valid[die]),
       .req_data           (link_req_data[die]),
