@@ -64,18 +64,11 @@ module pxa_slice
     end
   end
 
-  // The data bits are clocked only when they can change what the slice does: a die's request
-  // fields in the cycles that bring its valid bit, and its watermark when the value on the pins
-  // differs from the register (and throughout reset). A request's fields are read only with
-  // req_valid_q, so a field register that holds its last request is never read stale, and a
-  // watermark register that is not clocked already holds the value on the pins.
+  // A die's request fields are clocked only in the cycles whose req_valid pin brings them, by a gate
+  // beside the pins, and are read only with req_valid_q, after the edge that took them.
   logic [DIES-1:0] req_clk;
-  logic [DIES-1:0] wm_clk;
-  logic [DIES-1:0] wm_change;
 
   for (genvar d = 0; d < DIES; d++) begin : g_input
-    assign wm_change[d] = (wm_seq[SEQ_W*d +: SEQ_W] != wm_seq_q[SEQ_W*d +: SEQ_W]) || !rst_n_q;
-
     pxa_clock_gate u_req_gate (
       .clk         (core_clk),
       .enable      (req_valid[d]),
@@ -83,21 +76,10 @@ module pxa_slice
       .gated_clk   (req_clk[d])
     );
 
-    pxa_clock_gate u_wm_gate (
-      .clk         (core_clk),
-      .enable      (wm_change[d]),
-      .test_enable (scan_en),
-      .gated_clk   (wm_clk[d])
-    );
-
     always_ff @(posedge req_clk[d]) begin
       req_tile_q[TILE_W*d +: TILE_W] <= req_tile[TILE_W*d +: TILE_W];
       req_first_q[SEQ_W*d +: SEQ_W] <= req_first[SEQ_W*d +: SEQ_W];
       req_count_q[COUNT_W*d +: COUNT_W] <= req_count[COUNT_W*d +: COUNT_W];
-    end
-
-    always_ff @(posedge wm_clk[d]) begin
-      wm_seq_q[SEQ_W*d +: SEQ_W] <= wm_seq[SEQ_W*d +: SEQ_W];
     end
   end
 
@@ -156,6 +138,14 @@ module pxa_slice
     .test_enable (scan_en),
     .gated_clk   (queue_clk)
   );
+
+  // The watermarks run on the queue clock. They are read only while the gate is open: for the queue's
+  // heads, which hold it open, and for a new request, whose req_wake opened it at the edge that took
+  // the request and its watermarks into the input register. The top's crossbar drives req_wake and
+  // req_valid from the same dispatch, a cycle apart (specification, Clock gating).
+  always_ff @(posedge queue_clk) begin
+    wm_seq_q <= wm_seq;
+  end
 
   logic [DIES-1:0]      grant;
   logic [DIES*DIES-1:0] head_hold;
