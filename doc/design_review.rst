@@ -32,9 +32,9 @@ A row stays open until its runs pass on the RTL and on the netlists.
    * - R3
      - serious
      - Gating a slice's whole tree froze its boundary registers, so the top saw the same grant and credit every cycle and lost returning grant credits until the slice deadlocked. A lane cannot be warned by its die, so the first word after idle, the 512 credits after reset, a quiet die's retire marks and MBIST's SRAM clocks were lost.
-     - Boundary registers, credit counters, watermark and wake inputs run on the free clock. A slice gates only its queues and scoreboard, and only when empty, with no output valid and all grant credits home. A lane keeps its port register, watermark and credit return free. ``scan_en`` forces every gate on.
+     - The boundary's valid, wake and credit bits and the grant credit counters run on the free clock. A slice gates its queues and scoreboard only when empty, with no output valid and all grant credits home; a register behind that gate holds its value while it is closed or is read only with a valid bit that its opening brought, and the request fields are clocked with their own valid pins. A lane keeps its port register's valid bit, watermark and credit return free, and clocks the port data with the valid pin. ``scan_en`` forces every gate on.
      - ``idle``, and MBIST passing in ``tap``
-     - both pass on the RTL at commit a6f27ef and on the slice's netlists (run 008); the top's final netlist is open
+     - both pass on the RTL at commit a6f27ef and on the slice's netlists (run 008), and on the RTL with the data gates at 8b923fa (``signoff --only lock,design,bench`` on both levels); the netlists with the data gates are open
    * - R4
      - serious
      - Stage 6 grants die A's last request for tile T and frees its context in the cycle that stage 5 looks up die B's request for T. B's order bit then waits on a grant that has already happened (deadlock), or B is written into a context reused by another tile (wrong order). The four new requests of one cycle were not ordered against each other.

@@ -535,12 +535,21 @@ Clock gating
 
 Gates sit high in the tree, because much of the idle power lies in the clock tree above the leaf gates.
 
-Each slice gates its queues and scoreboard with one ``pxa_clock_gate`` near its clock pin.
-The gate is open while the slice holds a request, any boundary output is valid, any grant credit is away, a request or wake is in its input register, the slice's reset is asserted, or ``scan_en`` is 1.
-Its boundary registers, credit counters and watermark inputs run on the free clock.
+Each slice gates its queues and scoreboard with one ``pxa_clock_gate`` near its clock pin, the queue gate.
+The gate is open while the slice holds a request, any boundary output is valid, any grant credit is away or coming back, a request or wake is in its input register, the slice's reset is asserted, or ``scan_en`` is 1.
+The grant register's fields, the issued counts and the record of grants away run on the queue clock too: the record and the counts move only on a grant, which needs a queue entry, on a valid grant or on a returning credit, and each of these holds the gate open, so they never miss an edge.
+The grant's fields are loaded at every open edge; after an edge that the gate held back ``gnt_valid`` is 0, and the merge reads the fields only with ``gnt_valid``.
+The input register's request fields have gates of their own, one per die beside the pins, clocked in the cycles whose ``req_valid`` pin brings them; they are read only with ``req_valid_q``, after the edge that took them.
+The watermark inputs run on the queue clock. They are read only while the gate is open: for the queue's heads, which hold it open, and for a new request, whose ``req_wake`` (a cycle ahead of its ``req_valid``) opened the gate at the edge that took the request and its watermarks in.
+The rule holds by the crossbar's construction: its wake register for slice s takes the OR over the dies of ``head_taken[d] && head_slice[d] == s`` at the edge where the dispatch register takes ``head_taken`` and ``head_slice``, and the crossbar register's ``req_valid[s][d]`` takes ``dispatch_valid[d] && dispatch_slice[d] == s`` at the next edge, so ``req_valid`` at a slice's pins is non-zero in exactly the cycles after those in which its ``req_wake`` is 1, and both are 0 through reset.
+A watermark register left stale would not be safe in general: after a core reset it would hold the reset value while ``wm_valid`` is set, the misreading of review finding R6.
+A gate that clocked each die's watermark only when its pins differed from the register was tried first: its enable, a 20-bit compare from the pins, missed setup by 4.7 ps at SS at the slice's global route, since the gate's clock arrives about 110 ps ahead of the registers that the port budget refers to and its setup time is 51.5 ps.
+The valid, wake and credit bits of the boundary and the grant credit counters run on the free clock.
 Holding the gates open during reset makes sure that every flop behind them is reset, so the merge's counts and the slices' counts start equal.
 
-Each lane keeps its port register, watermark, error counts and credit return on the free clock, and gates its decode and pending queue when there is no valid word, the queue is empty, no credit is owed and MBIST is off.
+Each lane keeps its port register's valid bit, watermark, error counts and credit return on the free clock, and gates its decode and pending queue when there is no valid word, the queue is empty, no credit is owed and MBIST is off.
+The port register's 64 data bits are clocked through a gate enabled by the lane's ``req_valid`` pin itself, so the first word after any idle time is caught, and what a die drives on its data pins between words goes no further than the pins.
+The merge's egress port data is clocked only in the cycle after a pick, by a gate on the pick register's valid bit.
 The merge gates each slice's FIFO control (counts, head readiness and clear flags) on that slice's valid grants and held entries, with one gate per slice beside its FIFOs, and its pick state (round-robin pointers and pick register) on any ready FIFO head.
 A FIFO's control changes only while its slice sends or holds a grant: a read needs a ready head, which needs a held grant, and while none is held every entry is written before it is read again, so a clear flag left stale while the gate is closed is never read.
 The pick state changes only on a pick, which needs a ready head, and the pick register is read only in the cycle after a pick.
@@ -549,8 +558,8 @@ Each SRAM's clock is gated by its chip enable.
 ``scan_en`` forces every gate open, and so does the core reset.
 
 The free-running parts are the ones that must keep working while the rest sleeps.
-A lane cannot be warned by its die, so its port register must catch the first word after any idle time, and the 512 credits after reset and a quiet die's retire marks must still be handled.
-A slice's boundary registers must keep passing grants and credits while it sleeps, and the top's registered ``req_wake`` opens the gate a cycle before a request reaches the queue (review finding R3).
+A lane cannot be warned by its die, so its port register must catch the first word after any idle time (its valid bit is free and its data gate opens on the pin), and the 512 credits after reset and a quiet die's retire marks must still be handled.
+A slice's boundary must keep passing grants and credits while it sleeps: its valid and credit bits are free, and every register on a gated clock either holds its value while its gate is closed or is read only with a valid bit that its gate's opening brought. The top's registered ``req_wake`` opens the queue gate a cycle before a request reaches the queue (review finding R3).
 A synchronous reset reaches only a flop whose clock runs, so the core clock gates are all held open while core reset is asserted.
 Without that, a slice asleep at the reset would keep its old issued counts while the merge's counts reset, and the merge could hold a grant forever afterwards.
 
@@ -782,9 +791,10 @@ In that state the slice, lane and merge gates are closed, and what remains is th
 On the routed slices this is 25.1% of the workload's standard-cell power at the typical corner (16.02 of 63.79 mW for the eight, ``make idle-power``), so the target is missed.
 With the first routed top (run 018) the whole block's share is 34.2% (29.57 of 86.42 mW), since the top keeps 13.48 of its 22.13 mW when idle, in its free-running registers, its clock tree and the balance buffers that the tree needs.
 Run 024, with the smaller tree buffers, reads the same 34.2% (29.18 of 85.28 mW; the top keeps 13.07 of 21.00 mW).
-About a third of a slice's flops run on the free clock: the input register, which must catch the first request after idle (review finding R3), the grant register and the credit counters, and the tree that reaches them runs too.
-The fix we expect is to clock the data bits of the input and grant registers through gates enabled by the valid bits that come with them, keeping only the valid and credit flops free, which leaves R3 intact because no valid bit is ever gated.
-It changes the slice, so it waits for the next implementation of the slice.
+Up to run 029, about a third of a slice's flops ran on the free clock: the input register, which must catch the first request after idle (review finding R3), the grant register, the record of grants away and the credit counters, and the tree that reaches them ran too; run 029 read 34.4% for the whole block (30.34 of 88.24 mW; slices 16.04 of 64.89 mW, top 14.29 of 23.35 mW).
+Split by cell on run 029's final netlists, the idle power was in the slices' free flops (7.5 mW: the record of grants away alone 2.6 mW, the request and watermark inputs 2.5 mW, the grant fields 1.4 mW) and in the free tree that reaches them (7.6 mW), and at the top in logic and buffers that the dies' idle data drove through the lanes' free port registers (6.5 mW), the top's free flops (3.0 mW) and its trunk, taps and balance buffers (4.8 mW).
+The clock gating above (see Clock gating) keeps only the valid, wake and credit bits free in the slices, and holds the lanes' port data still between words, which leaves R3 intact because no valid bit is gated.
+The figure on an implementation with these gates is in the README.
 
 The SRAM's Liberty view charges 1.345 pJ on each clock edge, which is 2.69 mW per macro while its clock runs at 1.0 GHz, and 21.5 mW if all eight ran.
 The power-virus load counts 1.5 mW per macro.
@@ -803,4 +813,8 @@ Changes after the freeze:
 
 - The grant merge's clock gate split into one gate per slice for the FIFO control and one for the pick state (see Clock gating), for the setup miss at the single gate's enable in run 018's sign-off (-60.1 ps at SS, six endpoints) and at run 019's global route (-26.8 ps).
   The bench's twelve runs, coverage and mutants were run again on the change.
+- Clock gating for idle power (see Clock gating and Power), for the idle power check on run 029's final netlists: ``FAIL idle_power typical (routed): idle is 34.4% of the workload's standard-cell power, over 15%``.
+  In the slice: the request fields gated by their die's ``req_valid`` pin, and the watermarks, grant fields, issued counts and record of grants away on the queue clock, whose gate opens on a returning grant credit too.
+  At the top: the lanes' port data gated by their ``req_valid`` pins, and the egress port data by the pick register's valid bit.
+  The bench's twelve runs and coverage were run again on both levels, and mutants on the top.
 

@@ -243,14 +243,14 @@ idle-power: $(ACTIVITY)/workload.vcd $(ACTIVITY)/idle.vcd
 		status=$$?; grep '^idle_power\|^FAIL\|^PASS' $(CHECKS_WORK)/idle_power/idle_power.log; \
 		[ $$status -eq 0 ] && grep -q '^PASS idle_power' $(CHECKS_WORK)/idle_power/idle_power.log
 
-# The case holds every slice's clock gate open in the idle period. It must reach all eight gates, and the idle
-# power must be rejected.
+# The case holds every clock gate of every slice open in the idle period. It must reach gates in all eight
+# slices, and the idle power must be rejected.
 idle-power-case: $(ACTIVITY)/workload.vcd $(ACTIVITY)/idle.vcd
 	mkdir -p $(CHECKS_WORK)/idle_power_case
 	$(IDLE_ENV) IDLE_CASE=tests/cases/idle_slice_gates_open.tcl IDLE_WORK=$(CHECKS_WORK)/idle_power_case \
 		sta -no_splash -exit scripts/idle_power.tcl > $(CHECKS_WORK)/idle_power_case/idle_power.log 2>&1; \
 		status=$$?; grep '^idle\|^FAIL\|^PASS' $(CHECKS_WORK)/idle_power_case/idle_power.log; \
-		if [ $$status -eq 1 ] && [ "$$(grep -c '^idle case: u_slice[0-7]/.* held open, [1-9][0-9]* clock pins' $(CHECKS_WORK)/idle_power_case/idle_power.log)" -eq 8 ] \
+		if [ $$status -eq 1 ] && [ "$$(grep '^idle case: u_slice[0-7]/.* held open, [1-9][0-9]* clock pins' $(CHECKS_WORK)/idle_power_case/idle_power.log | cut -d/ -f1 | sort -u | wc -l)" -eq 8 ] \
 			&& grep -q "^FAIL idle_power .*: idle is .* over 15%" $(CHECKS_WORK)/idle_power_case/idle_power.log; then \
 			echo "idle-power-case: the slices' open clock gates were caught, as they must be"; \
 		else \

@@ -49,6 +49,22 @@ if {[llength $srams] != 8} {
   exit 1
 }
 
+# Where the power goes: each level's registers, clock gates, clock-tree buffers (the tree builder's, the
+# trunk's, the taps' and the balance buffers, by name) and the rest
+proc cell_class {inst} {
+  set ref [get_property $inst ref_name]
+  if {[regexp {^(SDF|DFF|DLL|DHL|ASYNC)} $ref]} {
+    return register
+  }
+  if {[string match ICG* $ref]} {
+    return gate
+  }
+  if {[regexp {^(clkbuf_|clkload|clk_balance|clk_trunk|clk_tap)} [file tail [get_full_name $inst]]]} {
+    return tree
+  }
+  return other
+}
+
 proc power_mw {insts} {
   set total 0.0
   foreach inst $insts {
@@ -86,6 +102,24 @@ foreach window {workload idle} vcd [list $::env(IDLE_WORKLOAD_VCD) $::env(IDLE_I
   set slice_mw 0.0
   foreach slice $slices {
     set slice_mw [expr {$slice_mw + [power_mw [get_cells [get_full_name $slice]/*]]}]
+  }
+  array unset class_mw
+  foreach level {slices top} {
+    foreach class {register gate tree other} {
+      set class_mw($level,$class) 0.0
+    }
+  }
+  foreach inst [get_cells -hierarchical *] {
+    if {[get_property $inst is_hierarchical] || [get_property $inst ref_name] eq "fakeram_256x64"} {
+      continue
+    }
+    set level [expr {[string match u_slice* [get_full_name $inst]] ? "slices" : "top"}]
+    set key $level,[cell_class $inst]
+    set class_mw($key) [expr {$class_mw($key) + [lindex [sta::instance_power $inst $::scene] 3] * 1e3}]
+  }
+  foreach level {slices top} {
+    puts [format "idle_power %-8s %-6s registers %7.3f, clock gates %7.3f, clock tree %7.3f, other cells %7.3f mW" \
+      $window $level $class_mw($level,register) $class_mw($level,gate) $class_mw($level,tree) $class_mw($level,other)]
   }
   set cells_mw($window) [expr {$total_mw - $sram_mw}]
   puts [format "idle_power %-8s total %8.3f mW, SRAMs %7.3f mW, standard cells %8.3f mW (slices %8.3f, top %8.3f)" \
