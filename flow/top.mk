@@ -94,7 +94,8 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 top-dp: $(TOP_RESULTS)/3_place.odb
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/common/post_cts.tcl \
-	flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/top/clock_eco.tcl flow/dft/scan_reorder.tcl flow/dft/scan_procs.tcl
+	flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/top/clock_eco.tcl flow/top/clock_eco_routed.tcl \
+	flow/dft/scan_reorder.tcl flow/dft/scan_procs.tcl
 	$(TOP_ORFS) do-cts
 
 top-cts: $(TOP_RESULTS)/4_cts.odb

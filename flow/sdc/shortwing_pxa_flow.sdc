@@ -8,6 +8,14 @@ create_clock -name tck -period 20000 [get_ports tck]
 source flow/sdc/shortwing_pxa_common.sdc
 source flow/sdc/shortwing_pxa_register_port.sdc
 
+# Link inputs' hold
+# The port budgets refer to the registers' mean clock arrival, which the flow reads on its estimated parasitics.
+# On run 029 the flow's hold repair left the lanes' port registers 13.9 ps short of hold at FF in sign-off, on 216
+# input paths (75 ps of delay where sign-off's extracted arrivals called for 88 ps), so the flow repairs the link
+# inputs' hold as if they arrived 30 ps before the budget's minimum. Sign-off keeps the budget itself.
+set_input_delay {*}$core_outside -min -30 [get_ports {lr_req_valid lr_req_data[*]}]
+set_input_delay {*}$core_outside -min -30 $dd_inputs
+
 # Scan enable
 # No case analysis holds scan_en here, so the shift paths between flops get hold repair at the functional
 # clock, and scan_en gets its buffer tree. It changes only between shift and capture, so it has the whole

@@ -1,6 +1,5 @@
-# Clock corrections of the routed ECO's timing step (eco.tcl), which sources clock_eco.tcl first for its helpers.
-# Kept apart from clock_eco.tcl, which the flow's tree stage also reads, so that the tree stage's inputs stay
-# as they built the routed database.
+# Clock corrections of the routed ECO's timing step (eco.tcl) and of the flow's tree stage (post_cts.tcl), each of
+# which sources clock_eco.tcl first for its helpers.
 # Routed ECO, timing step: the clock nets that sign-off's extraction shows over the slew at the slow corner,
 # mended in the same step as the timing repair so that one route follows. Run 029's extracted tree had 19 clock
 # pins over the 60 ps limit at TT (58 over 60 ps at SS), on three kinds of net:
@@ -128,4 +127,64 @@ proc clock_eco_mend_slow_nets {slow_nets} {
     }
   }
   utl::info FLW 984 "clock eco: of [dict size $slow_nets] clock nets over the slew, $split leaves split, $sized sized up, $gates SRAM gates moved to their pins, $other left"
+}
+
+# Tree stage (post_cts.tcl): the same mends, ahead of the balance, on the nets that they would find once routed.
+# Before routing the slew is not known, so the nets are chosen by place: every leaf whose registers lie in two
+# groups further apart than clock_eco_split_span, and every SRAM clock gate, which moves beside its macro's pin
+# if it stands further than clock_eco_leaf_distance from it. Run 029's tree stage had left two leaves of this
+# kind (registers about 130 um apart) and one SRAM gate 19.8 um from its pin, all over the clock-pin slew limit
+# once extracted. The values in the dict are unused (0).
+proc clock_eco_wide_leaves {} {
+  global clock_eco_split_span
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach net [$block getNets] {
+    set out [clock_eco_driver $net]
+    if {$out eq "NULL"} {
+      continue
+    }
+    set master [[$out getInst] getMaster]
+    if {[string match ICG* [$master getName]]} {
+      foreach iterm [$net getITerms] {
+        if {$iterm ne $out && [[[$iterm getInst] getMaster] isBlock]} {
+          dict set found [$net getName] 0
+        }
+      }
+      continue
+    }
+    if {![string match BUF* [$master getName]]} {
+      continue
+    }
+    # A leaf: only registers' clock pins, without the tree builder's dummy loads
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $out || [string match clkload* [[$iterm getInst] getName]]} {
+        continue
+      }
+      set load [[$iterm getInst] getMaster]
+      if {![$load isSequential] || [string match ICG* [$load getName]] || [$load isBlock]
+          || [[$iterm getMTerm] getName] ne "CLK"} {
+        set xs {}
+        break
+      }
+      lassign [$iterm getAvgXY] ok x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    foreach values [list $xs $ys] {
+      set sorted [lsort -integer $values]
+      for {set i 1} {$i < [llength $sorted]} {incr i} {
+        if {[clock_eco_um [expr {[lindex $sorted $i] - [lindex $sorted [expr {$i - 1}]]}]] > $clock_eco_split_span} {
+          dict set found [$net getName] 0
+        }
+      }
+    }
+  }
+  utl::info FLW 985 "clock eco: [dict size $found] leaves wider than $clock_eco_split_span um and SRAM gates to mend"
+  return $found
 }

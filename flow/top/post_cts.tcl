@@ -9,6 +9,10 @@ source $::env(FLOW_TOP)/clock_eco.tcl
 clock_eco_sram_gates
 clock_eco_slices
 clock_eco_far_leaves
+# Leaves whose registers lie in two far groups are split, and SRAM gates far from their pins moved, as the routed
+# ECO does (clock_eco_routed.tcl)
+source $::env(FLOW_TOP)/clock_eco_routed.tcl
+clock_eco_mend_slow_nets [clock_eco_wide_leaves]
 estimate_parasitics -placement
 source $::env(FLOW_TOP)/clock_balance.tcl
 source $::env(PROJECT_ROOT)/flow/dft/scan_reorder.tcl
