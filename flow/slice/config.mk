@@ -58,3 +58,7 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 # Hold inside the slice read 4.4 ps worse in flat timing than in the slice's own sign-off (run 025: -1.6 ps
 # flat at FF against +2.8 ps alone), so the slice keeps 20 ps of hold margin.
 export HOLD_SLACK_MARGIN = 20
+# Design repair fixes slew with a fifth to spare: run 031's slice, repaired with none, had 16 pins over the
+# 320 ps limit at FF in sign-off (worst 335.4 ps, the scan-enable pins of one 60-load net behind a BUFx12f), and
+# 5 at TT, where the flow's estimate had seen none.
+export SLEW_MARGIN = 20
