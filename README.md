@@ -7,7 +7,7 @@ It targets ASAP7 at 1.0 GHz.
 
 **The design is not signed off.** The slice `pxa_slice` is signed off: a whole `signoff` run on its routed layout ends in `SIGNOFF PASS` (`runs/008`, again on run 018's rebuild of it at 41941de, at this commit's RTL in `runs/016`, and on run 029's rebuild with 20 ps of hold margin at 3d63203, `runs/020`). The top level of run 029 (rebuilt at 3d63203, routed to convergence, streamed, hand-off views) has been judged by `signoff` in all five modes (`runs/021`): LVS, routing, the DRC deck (no marker in its judged rules on the 199 of 992 windows it draws), equivalence, gate-level simulation, IR, crossings and every constraint check pass, and it misses by 20.5 ps of setup on 7 output ports, 13.9 ps of hold at FF on 216 input-port paths, one pin 1.6 ps over the slew limit and 19 clock pins over 60 ps at TT (worst 72.4 ps). The routed ECO against these misses (run 030) has no routed result: its router kept 2,074 M1 spacing markers through every pass, with or without padding, which the unchanged database does not have (`runs/021`). Of the project's own checks, idle power misses (34.4%) and flat timing misses by 0.7 ps on the same output as sign-off.
 
-The RTL is frozen at d159627 (see the specification, "RTL freeze"): from there on, an RTL change needs a reason from a report, a review finding or a failing test. One change has been made since, with its reason: the grant merge's clock gate split per slice (84c3414).
+The RTL is frozen at d159627 (see the specification, "RTL freeze"): from there on, an RTL change needs a reason from a report, a review finding or a failing test. Two changes have been made since, each with its reason: the grant merge's clock gate split per slice (84c3414), and clock gating for idle power (8b923fa, a7e96ac), for the idle power check's 34.4% on run 029. The second changes both levels, so run 029's layouts no longer match the RTL; the slice has been built again on it (run 031, `runs/022`) and the top has reached global route (see "Closed and open").
 
 ![Top level routed to convergence, run 029: the spine between the slice rows, the north band with the lanes' logic between their SRAMs, and no router violation left; the picture is the routing view that the flow's final report writes (`make top-finish`, `final_routing.webp.png`), copied unchanged](doc/images/top_routed.png)
 
