@@ -151,3 +151,39 @@ The die-to-die outputs, -20.5 ps on run 029's extraction, read +46.5 ps here; th
 without the flow's 40% margin and were left by its repair. This top was built on the views of run 031's slice,
 which is built again for slew (66d2a1f, run 032), so it was not routed; the top is built again to global route
 on run 032's slice views.
+
+Run 032's slice (66d2a1f, slew repaired with a fifth to spare)
+--------------------------------------------------------------
+
+``make slice-handoff SLICE_THREADS=6`` from synthesis, then ``signoff run signoff/pxa_slice.toml --record``:
+
+.. code-block:: text
+
+   FAIL  electrical   10 of 19 items passed, 1078 s
+           fail slew/func/SS: 21 pins over; worst load_slew2713/A 0.3454 ns (at most 0.32), entry_order[1][103]$_DFF_P_/SE 0.3449 ns (at most 0.32)
+           fail slew/func/FF: 22 pins over; worst load_slew2713/A 0.36 ns (at most 0.32), entry_order[1][103]$_DFF_P_/SE 0.3593 ns (at most 0.32)
+   figures: ... cell_area_um2=3266.7 ... power_mw=4.9847 ... setup_slack_ns=0.039361 hold_slack_ns=0.016134
+
+Every other check passed again (setup +39.4 ps at SS, hold +16.1 ps at FF). The margin did not reach the
+scan-enable net: the misses are again the SE pins of one net and the buffer that design repair hung on it,
+now at every corner. The flow's estimate does not see this net's extracted slew, so a margin on the estimate is
+not the fix; the net's route and load split, read from the extraction, are next. The slice is not signed off.
+
+Run 032's top to global route (148cbc1, on run 032's slice views)
+-----------------------------------------------------------------
+
+``make top-grt TOP_THREADS=10`` from placement, since the slice's scan description was written again (55
+minutes). The tree stage split 17 wide leaves and moved 2 SRAM gates (``FLW-0984``), the balance put in 1,459
+buffers (group means 576.5 to 602.2 ps), and hold repair 4,034 buffers, then 146 at global route. Global
+route: no overflow, 18.95% of the resources, 864,595 um of wire. On its estimate with the functional
+constraints (the same side run):
+
+.. code-block:: text
+
+   max_delay/setup group core_clk (slow)
+   g_lane[2].u_ingress/port_data[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1499.83 1432.64   67.19 (MET)
+   min_delay/hold group core_clk (fast)
+   u_grant_merge/g_fifo[1].g_die[3].entry_grant[6]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  362.15  372.15   10.01 (MET)
+
+No pin over the slew or capacitance limits in that read. This global route is where the top's detailed route
+starts next; its figures are estimates until the route is extracted and signed off.

@@ -316,3 +316,25 @@ Each run has a short record beside this file.
      - 
      - 
      - ``021-top-signoff-eco``
+   * - 031
+     - 8b923fa, a7e96ac (clock gating), 148cbc1 (top flow)
+     - slice and top
+     - slice: routed, streamed, views; ``signoff`` passes every check but electrical (16 scan-enable pins over 320 ps at FF); top: global route on its views, no overflow, 4,019 hold buffers and 1,251 balance buffers at the tree stage
+     - slice +42.6 (extracted); top +46.5 (estimate)
+     - 
+     - slice +17.6 (FF, extracted); top +10.0 (FF, estimate)
+     - 0
+     - 0 (slice)
+     - 3,278 (slice)
+     - ``022-clock-gating``
+   * - 032
+     - 66d2a1f (slice slew margin 20)
+     - slice, then top
+     - slice: routed, streamed, views; ``signoff`` passes every check but electrical (21 to 22 scan-enable pins over 320 ps, worst 360 ps at FF); top: global route on its views, no overflow, 17 leaves split, 1,459 balance and 4,180 hold buffers
+     - slice +39.4 (extracted); top +67.2 (estimate)
+     - 
+     - slice +16.1 (FF, extracted); top +10.0 (FF, estimate)
+     - 0
+     - 0 (slice)
+     - 3,267 (slice)
+     - ``022-clock-gating``

@@ -5,7 +5,7 @@ Raster is spread over the dies, so the quads for one screen tile can come from a
 It is one top level, `shortwing_pxa`, with the link ports, eight 256x64 SRAMs for the pending queues, the crossbar, the grant merge and control and test, around eight copies of one hardened partition, the ordering slice `pxa_slice`.
 It targets ASAP7 at 1.0 GHz.
 
-**The design is not signed off.** The slice `pxa_slice` is signed off: a whole `signoff` run on its routed layout ends in `SIGNOFF PASS` (`runs/008`, again on run 018's rebuild of it at 41941de, at this commit's RTL in `runs/016`, and on run 029's rebuild with 20 ps of hold margin at 3d63203, `runs/020`). The top level of run 029 (rebuilt at 3d63203, routed to convergence, streamed, hand-off views) has been judged by `signoff` in all five modes (`runs/021`): LVS, routing, the DRC deck (no marker in its judged rules on the 199 of 992 windows it draws), equivalence, gate-level simulation, IR, crossings and every constraint check pass, and it misses by 20.5 ps of setup on 7 output ports, 13.9 ps of hold at FF on 216 input-port paths, one pin 1.6 ps over the slew limit and 19 clock pins over 60 ps at TT (worst 72.4 ps). The routed ECO against these misses (run 030) has no routed result: its router kept 2,074 M1 spacing markers through every pass, with or without padding, which the unchanged database does not have (`runs/021`). Of the project's own checks, idle power misses (34.4%) and flat timing misses by 0.7 ps on the same output as sign-off.
+**The design is not signed off.** The RTL now gates the slices' and lanes' data registers for idle power (8b923fa, a7e96ac; `runs/022`), so the layouts before it no longer match the RTL. On that RTL the slice has been built twice (runs 031 and 032): every `signoff` check passes but `electrical`, on one scan-enable net whose pins reach up to 360 ps against 320 ps (setup +39.4 ps at SS, hold +16.1 ps at FF), and the top has reached global route on run 032's slice with no overflow; it has not been routed, so the top's sign-off figures below are still run 029's, on the RTL before the gating. Before the gating the slice was signed off: a whole `signoff` run ended in `SIGNOFF PASS` (`runs/008`, again on run 018's rebuild at 41941de, `runs/016`, and on run 029's rebuild at 3d63203, `runs/020`). The top level of run 029 (rebuilt at 3d63203, routed to convergence, streamed, hand-off views) has been judged by `signoff` in all five modes (`runs/021`): LVS, routing, the DRC deck (no marker in its judged rules on the 199 of 992 windows it draws), equivalence, gate-level simulation, IR, crossings and every constraint check pass, and it misses by 20.5 ps of setup on 7 output ports, 13.9 ps of hold at FF on 216 input-port paths, one pin 1.6 ps over the slew limit and 19 clock pins over 60 ps at TT (worst 72.4 ps). The routed ECO against these misses (run 030) has no routed result: its router kept 2,074 M1 spacing markers through every pass, with or without padding, which the unchanged database does not have (`runs/021`). Of the project's own checks, idle power misses (34.4%) and flat timing misses by 0.7 ps on the same output as sign-off.
 
 The RTL is frozen at d159627 (see the specification, "RTL freeze"): from there on, an RTL change needs a reason from a report, a review finding or a failing test. Two changes have been made since, each with its reason: the grant merge's clock gate split per slice (84c3414), and clock gating for idle power (8b923fa, a7e96ac), for the idle power check's 34.4% on run 029. The second changes both levels, so run 029's layouts no longer match the RTL; the slice has been built again on it (run 031, `runs/022`) and the top has reached global route (see "Closed and open").
 
@@ -20,17 +20,17 @@ SS is the slow corner (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 |---|---|---|---|
 | Throughput, tiles spread, batches of 16 | at least 3.95 grants per cycle | 3.961 | bench `workload` (a6f27ef) |
 | Request to grant without contention | at most 10 cycles | 9, checked exactly | bench `latency` (a6f27ef) |
-| Bench runs | all pass | 12 of 12 on the RTL, both levels; 12 of 12 on the top again with the split merge gate (84c3414) | `signoff --only lock,design,bench` (a6f27ef); `signoff --only lock,design,bench,coverage` (84c3414) |
+| Bench runs | all pass | 12 of 12 on the RTL, both levels; again with the split merge gate (84c3414) and with the clock gating on both levels (a7e96ac), figures unchanged | `signoff --only lock,design,bench` (a6f27ef, a7e96ac); `signoff --only lock,design,bench,coverage` (84c3414, a7e96ac) |
 | Bench on netlists | all pass | 12 of 12 on the slice's synthesized and final netlists; every bench run on the top's synthesized and final netlists (`gatesim`, 24 items) | `signoff` gatesim on the slice (`runs/008`) and on runs 024 and 025 (`runs/016`, `runs/017`) |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the same two survivors with the split merge gate | `signoff --only mutants` (a6f27ef, 84c3414) |
-| Coverage | 90% of lines and branches | 568 of 568 lines, 270 of 270 branches | `signoff --only coverage` (a6f27ef) |
-| Slice size | planned 25,000 cells | 25,210 synthesized at `RESIDENT_CONTEXTS` = 24 | `runs/001` (a09dfed) |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the same two survivors with the split merge gate and with the clock gating | `signoff --only mutants` (a6f27ef, 84c3414, a7e96ac) |
+| Coverage | 90% of lines and branches | 573 of 573 lines, 270 of 270 branches | `signoff --only coverage` (a7e96ac; a6f27ef read 568 of 568 and 270 of 270) |
+| Slice size | planned 25,000 cells | 25,043 synthesized with the clock gating (a7e96ac); 25,210 before | run 031 (`runs/022`); `runs/001` (a09dfed) |
 | Top size | planned 16,000 cells | 36,332 synthesized (slices and SRAMs as macros); 47,228 standard cells (7,329 um2) at global route in run 024, of them 1,443 clock balance buffers and 3,904 hold buffers | `signoff --only size` passes on run 024; `runs/016` |
 | Whole block | about 216,000 cells | 219,641 cells by sign-off's count over both levels; 269,521 standard cells routed with the slices' and the top's tree, hold and repair buffers (8 x 27,413 slice + 50,217 top), physical-only cells left out | `signoff` on run 029 (`runs/021`); `make slvt-share` on run 029 |
 | Slice outline | 58% utilization, aspect at most 1.3 | 57.7%, 66.9 x 83.2 um, 1.24 | `runs/004` (a09dfed) |
 | Block outline | aspect at most 1.5, channels at most 10 um | 307.96 x 311.31 um, 1.011; channels 9.86 um; spine 70.20 um, north band 60.21 um | `scripts/check_floorplan.py` on run 024's floorplan (e16c3ff) |
 | Top placed timing (trial goal) | WNS no worse than -50 ps at SS | +58.4 ps, TNS 0 (run 014, with the flow's setup repair run in memory); run 009 read -170.9 ps before that repair and +1.9 ps after | `make top-timing` (`runs/009`, `runs/013`) |
-| Core clock 1.0 GHz, slice | setup and hold met in every mode, SS and FF, extracted | run 029: setup +1.3 ps (SS, an input port's path: `req_first[0]` to `req_first_q[0]`), hold +14.4 ps (FF); `SIGNOFF PASS`. Run 008: +86.1 and +2.8 ps | `signoff run signoff/pxa_slice.toml --record` on run 029 at 3d63203 (`runs/020`); `runs/008` (2746e8c) |
+| Core clock 1.0 GHz, slice | setup and hold met in every mode, SS and FF, extracted | with the clock gating, run 032: setup +39.4 ps (SS), hold +16.1 ps (FF), but `electrical` fails (22 scan-enable pins over 320 ps, worst 360 ps at FF), so no `SIGNOFF PASS`; run 031: +42.6 and +17.6 ps, 16 pins over at FF. Before it, run 029: +1.3 and +14.4 ps, `SIGNOFF PASS` | `signoff run signoff/pxa_slice.toml --record` on runs 031 (a7e96ac) and 032 (66d2a1f, `runs/022`) and run 029 (3d63203, `runs/020`) |
 | Slice clock skew and slew | skew within the hierarchy's 100 ps, slew at most 60 ps | 25.0 ps skew, 24.7 ps slew, 250 ps latency | `runs/008` |
 | Core clock 1.0 GHz, top | setup and hold met in every mode, SS and FF, extracted | run 029: setup -20.5 ps (SS) on 7 of 170 output ports (`dd2_gnt_data[27]`), hold -13.9 ps (FF) on 216 input-port paths into the north band's ingress registers; the register paths meet both (run 025's -83.1 ps on the credit counters and -18.8 ps of shift hold are gone). Flat timing of both levels: -0.7 ps at SS on `dd2_gnt_data[27]`, hold +0.6 ps at FF: **missed** | `signoff` on run 029 at ad043d8 (`runs/021`); `make flat-timing` on run 029 at 539e0b7 |
 | Core skew across the hierarchy | at most 100 ps | run 029: 77.7 ps (SS) and 65.6 ps (FF) on the routed tree with the corrections in the tree stage, extracted; the eight slices' registers within 12.6 ps of each other at SS. Run 025: 120.3 and 88.8 ps, missed at SS | `make clock-skew` on run 029 (3d63203, `runs/020`); run 025 (`runs/017`) |
@@ -38,7 +38,7 @@ SS is the slow corner (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Scan chains | 32, longest within 3% of mean | 32 chains of 900 and 901 flops with 34 lockup latches (top segments ahead of the slices' 4 x 604-605); all 32 shift through run 029's final netlists (1,029 shift cycles, 0 failing), and the broken case fails on exactly its two chains | `make top-scan-sim` on run 029 (and runs 024, 025), `make top-scan-broken` on run 024 |
 | Four-state reset | no control output unknown after reset | none unknown, on the RTL and on the synthesized netlists | `make reset-xcheck` on run 024's netlists |
 | Static IR drop | 3% per rail at 1.25 x virus load, top plus slice | run 029: VDD 11.75 mV (1.68%), VSS 12.01 mV (1.72%) at u_slice2, each bump fed as its 16 um pad; sign-off's own drop at the workload 0.80% | `make ir-drop` on run 029; `signoff` `ir` on run 029 (`runs/021`); runs 024 and 025 read 1.78% and 1.70% |
-| Idle standard-cell power | at most 15% of the workload's | run 029: 34.4% (30.34 of 88.24 mW, typical): slices 24.7% (16.04 of 64.89 mW), top 61% (14.29 of 23.35 mW); runs 024 and 025 read 34.2%: **missed** | `make idle-power` on run 029 |
+| Idle standard-cell power | at most 15% of the workload's | run 029 (before the clock gating): 34.4% (30.34 of 88.24 mW, typical): **missed**. With the clock gating, on run 031's final slices and the top's synthesized netlist, which has no tree or wires: 7.3% (4.81 of 66.01 mW; slices 3.18 of 58.18 mW), not judged, since run 029's top tree alone drew 4.7 mW idle | `make idle-power` on run 029; `make idle-power TOP_RESULTS=` a folder with the top's synthesized netlist of 148cbc1 (`runs/022`) |
 | MBIST through the TAP on the netlist | passes | passes on run 029's final netlists of both levels (STATUS 0xa0: done, no fail flag), as on runs 024 and 025 | `make mbist-netlist` on run 029 |
 | DRC, LVS, antennas | clean | slice: 0 in judged rules, LVS clean, no antenna violation; top (run 029): the router ends with 0 violations, `signoff` `routing` and `lvs` pass, and `drc` passes: no marker in its judged rules on the 199 of 992 windows that sign-off draws (122,802 markers lie in 18 rules that sign-off leaves unjudged, as stock blocks break them too); the kit has no antenna rules (`antenna` N/A) | `runs/008`; `signoff` on run 029 (`runs/021`; `drc` alone, 2 jobs, 2 h 35 min) |
 
@@ -48,9 +48,9 @@ Closed at this commit:
 
 * Specification, interface and design review, with the six link rules and the takeover hold by the record of grants still away; the review table names a passing run for every serious finding.
 * Murphi models of the link protocol and the slice pipeline, both on the RTL's takeover-hold rule (`make model`, about 7 minutes on one core), each shown to catch its fault variants.
-* The whole RTL at full size, frozen at d159627, with one change since for a report's reason: the grant merge gates each slice's FIFO control on that slice's terms beside its FIFOs, and its pick state on any ready head (84c3414), which removed the merge gate's setup miss (-60.1 ps in run 018). The merge registers each FIFO's readiness a cycle ahead and reads the egress data in a cycle of its own (uncontended latency 9 of 10 cycles).
+* The whole RTL at full size, frozen at d159627, with two changes since for a report's reason. The clock gating for idle power (8b923fa, a7e96ac; specification, "Clock gating"): the slices' request fields clocked with their valid pins, their watermarks, grant fields, issued counts and record of grants away on the queue clock, the lanes' port data with the valid pin and the egress data with the pick; bench, coverage and mutants pass on it. And the grant merge gates each slice's FIFO control on that slice's terms beside its FIFOs, and its pick state on any ready head (84c3414), which removed the merge gate's setup miss (-60.1 ps in run 018). The merge registers each FIFO's readiness a cycle ahead and reads the egress data in a cycle of its own (uncontended latency 9 of 10 cycles).
 * The self-checking testbench with its reference model: twelve runs pass on the RTL and on both levels' netlists; mutants and coverage pass their bars at both levels and run in CI.
-* The slice: routed, finished and streamed, its views written one corner per session (`make slice-abstract`), its hand-off folder built by `make slice-handoff`, and a whole `signoff` run ending in `SIGNOFF PASS`, again on the rebuild of run 018 and at this commit's RTL.
+* The slice before the clock gating: routed, finished and streamed, its views written one corner per session (`make slice-abstract`), its hand-off folder built by `make slice-handoff`, and a whole `signoff` run ending in `SIGNOFF PASS` (runs 008, 018 and 029).
 * Both levels build from a clean checkout to GDS with their hand-off folders (`make slice-handoff`, then `make top-dp top-cts top-grt top-route top-finish top-handoff`): run 018 took 3 hours 10 minutes on 15 cores, slice first (`runs/015`); run 024's top took about 1 hour from placement to global route with 4 threads per stage, and run 025's converged route 3 hours 23 minutes with 12 (`runs/016`, `runs/017`). Run 025's hand-off folder holds its GDS, LEF, Liberty at SS, TT and FF (one corner per session), netlist, SPEF, SDC and scan description.
 * The top's floorplan for routability (e16c3ff): spine 70 um and north band 60 um, placement density 0.35, tree buffers BUFx4 and BUFx8, the egress port registers beside their pins. Judged at global route over five runs from one synthesis, it took the spine's densest bin from 76% to 53% and the router's first pass from 24,523 violations in 96 minutes to 19,869 in 45 (`runs/016`).
 * The top's detailed route converges (run 025, `runs/017`): from run 024's global route the router reached 0 violations in eight passes and 3 hours 23 minutes with 12 threads (19,869, 2,527, 1,293, 37, 7, 6, 6, 0), 794,399 um of wire; the flow now routes to convergence by default. Run 029's rebuild converged too, in nine passes and 4 hours 15 minutes with 15 threads (22,501 to 0), 909,938 um of wire (`runs/020`).
@@ -63,14 +63,16 @@ Closed at this commit:
 
 Open:
 
-* Top timing and slew, extracted (run 029, `runs/021`): setup -20.5 ps at SS on 7 of 170 output ports (the die-to-die grant data, `dd2_gnt_data[27]` worst); hold -13.9 ps at FF on 216 input-port paths into the north band's ingress registers, which stand about 75 ps behind the register that the port budget refers to (the flow's estimate had chosen another reference, so its hold repair left them); one pin at 321.6 ps against 320 ps; 19 clock pins over 60 ps at TT (worst 72.4 ps), on two leaves whose registers lie in two groups 130 um apart, one compact leaf, and one SRAM whose gate stands 19.8 um from its pin.
+* The slice on the clock gating (runs 031 and 032, `runs/022`): every `signoff` check passes but `electrical`: the scan-enable pins of one net and the buffer that repair hung on it reach 335 ps at FF in run 031 and 360 ps in run 032, whose slew repair keeps a fifth to spare, against 320 ps. The flow's estimate does not see that net's extracted slew; its route and load split are next.
+* The top on the clock gating: run 032's top (148cbc1 and run 032's slice views) has reached global route with no overflow (18.95% of the resources, 864,595 um of wire; 17 wide leaves split and 2 SRAM gates moved in the tree stage, 1,459 balance buffers, 4,034 and 146 hold buffers; setup +67.2 ps at SS and hold +10.0 ps at FF on the global route's estimate); detailed route, finish, hand-off and `signoff` are next, and the own checks after them.
+* Top timing and slew, extracted, on the RTL before the clock gating (run 029, `runs/021`): setup -20.5 ps at SS on 7 of 170 output ports (the die-to-die grant data, `dd2_gnt_data[27]` worst); hold -13.9 ps at FF on 216 input-port paths into the north band's ingress registers, which stand about 75 ps behind the register that the port budget refers to (the flow's estimate had chosen another reference, so its hold repair left them); one pin at 321.6 ps against 320 ps; 19 clock pins over 60 ps at TT (worst 72.4 ps), on two leaves whose registers lie in two groups 130 um apart, one compact leaf, and one SRAM whose gate stands 19.8 um from its pin.
 * The routed ECO against these (run 030, `make top-eco` from the flow's final database, `runs/021`): its timing step now mends the clock nets itself and reads sign-off's parasitics before the constraints; on run 029 it put in 625 hold buffers, resized 17 cells for the outputs' setup (+0.2 ps in its own view), split 4 leaves, sized up 6 and moved the SRAM gate. Its first route, legalized without the flow's one-site padding, kept 2,074 M1 spacing markers through two passes (4,351 then 3,402 violations, 1 h 19 min each) and was stopped; the second, with the padding, ended its first pass with 4,893 and the same 2,074 on M1, a layer that carries no routing, so their cause is not the ECO's placement; the router's own check on the unchanged final database finds none on M1 (and 589 small markers on M2 to M6 that sign-off's `routing` and `drc` do not report), so one of the ECO's other steps makes them, still to be found. It was stopped there, so the ECO has no routed result and the top's figures above are run 029's. Runs 026 and 027 (`runs/018`) had tried the ECO's older clock step on run 025 and stopped in routing.
 * The ECO's read of sign-off's SPEF finds 268 lines in each corner's file, on the tree builder's cloned clock gates (`clone_1_u_grant_merge/...`) and their nets, naming unknown nets and instances (STA-1648, STA-1650), since their names hold a `/` that the database reader takes as a hierarchy divider, so the ECO times those nets without parasitics; sign-off's own timing log on run 029 (func, SS) has no such warning.
 * Weaknesses of the clock balance, found by reasoning and by run 016's reports: its buffers (1,443 in run 024) sit below the taps, on branches that two registers do not share, so the 5% derates cost the paths between groups more than on a tree of common trunks; they toggle every cycle, so they add to the idle power; and the targets come from one wire estimate (above).
-* Idle standard-cell power is 34.4% of the workload's on run 029's final netlists (30.34 of 88.24 mW, typical; 34.2% on runs 024 and 025), against 15%. In the slices (16.04 of 64.89 mW, 24.7%) the free-running input and grant registers and their clock tree set it; gating their data bits by their own valid bits is the expected fix and needs the slice to be implemented again (specification, Power). At the top (14.29 of 23.35 mW) the free-running registers, the tree and the 1,503 balance buffers keep toggling; the top's idle power alone is 16.2% of the whole workload's, so the slices alone cannot bring the block under 15%, and the top's RTL needs gating too, with the whole block implemented again.
-* The slice's fast-corner hold margin was thin (+2.8 ps) and flat timing on run 025 read -1.6 ps on slice scan inputs; the slice now keeps 20 ps of hold margin, and run 029's slice signs off with +14.4 ps of hold at FF, but its setup margin fell to +1.3 ps at SS on an input port's path (`req_first[0]`), whose budget the hold buffers on the slice's inputs now share. Flat timing on run 029 first read -135.8 ps on the half-cycle path from the top's `scan_lockup_7` into `u_slice0`'s scan input, a path the at-speed constraints declare false; the flat read had dropped that exception, which named hierarchical pins as endpoints, with a warning the check passed over. The exception now names them as through points in the flat read, the check fails on such a warning, and the path is excepted in both reads (`runs/021`).
+* Idle standard-cell power on the routed top with the clock gating (8b923fa, a7e96ac). Run 029, before it, read 34.4% against 15%; on run 031's slices and the top's synthesized netlist it reads 7.3%, 12 to 13% once run 029's top tree is added to both windows, an estimate only (`runs/022`). The top must be routed and extracted on run 032's slice for the check to judge it.
+* The slice's fast-corner hold margin was thin (+2.8 ps) and flat timing on run 025 read -1.6 ps on slice scan inputs; the slice now keeps 20 ps of hold margin, and run 029's slice signs off with +14.4 ps of hold at FF, but its setup margin fell to +1.3 ps at SS on an input port's path (`req_first[0]`); with the clock gating the slice reads +42.6 and +39.4 ps (runs 031 and 032). Flat timing on run 029 first read -135.8 ps on the half-cycle path from the top's `scan_lockup_7` into `u_slice0`'s scan input, a path the at-speed constraints declare false; the flat read had dropped that exception, which named hierarchical pins as endpoints, with a warning the check passed over. The exception now names them as through points in the flat read, the check fails on such a warning, and the path is excepted in both reads (`runs/021`).
 * The bench's virus run has all four ports granting in 971 of its 1,656 cycles, so it is lighter than "all ports full".
-* Two mutants survive within the bars: a term of the slice's clock-gate enable (`credit_away`), which no port-level test distinguishes, and the reset term of a lane's queue gate, which changes power only.
+* Two mutants survive within the bars: a term of the slice's clock-gate enable (`credit_away`), which with the returning credit also in the enable changes no register that a port can see, and the reset term of a lane's queue gate, which changes power only.
 * Top synthesis gives 36,332 standard cells against the planned 16,000 (spine registers and 128 grant FIFO entries); `signoff`'s size check passes it.
 
 **Not signed off.** `shortwing_pxa` has no `SIGNOFF PASS`; `signoff/pending` lists every known miss with its figure and cause.
