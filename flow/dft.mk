@@ -13,6 +13,10 @@ TOP_RESULTS ?= $(CURDIR)/build/shortwing_pxa/results/asap7/shortwing_pxa/base
 SLICE_SCAN_ODB ?= $(lastword $(wildcard $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_RESULTS)/3_5_place_dp.odb $(SLICE_RESULTS)/6_final.odb))
 TOP_SCAN_ODB ?= $(lastword $(wildcard $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/3_5_place_dp.odb $(TOP_RESULTS)/6_final.odb))
 
+# A description whose content has not changed keeps its date, so that the top's placement, which reads the
+# slice's, is not built again after a slice step that leaves every scan flop as it was.
+DFT_KEEP_IF_SAME = if cmp -s $@.new $@; then rm $@.new; echo "$@: unchanged"; else mv $@.new $@; fi
+
 SLICE_SCAN = $(DFT_WORK)/pxa_slice
 TOP_SCAN = $(DFT_WORK)/shortwing_pxa
 
@@ -30,7 +34,7 @@ $(SLICE_SCAN)/scan.json: $(SLICE_SCAN_ODB) flow/dft/scan_description.py
 		openroad -python -exit flow/dft/scan_description.py > $(SLICE_SCAN)/scan.log 2>&1 \
 		|| { grep -v '^\[WARNING' $(SLICE_SCAN)/scan.log; exit 1; }
 	cat $(SLICE_SCAN)/scan.txt
-	mv $@.new $@
+	$(DFT_KEEP_IF_SAME)
 
 top-scan: $(TOP_SCAN)/scan.json
 
@@ -45,7 +49,7 @@ $(TOP_SCAN)/scan.json: $(TOP_SCAN_ODB) $(SLICE_SCAN)/scan.json flow/dft/scan_des
 		openroad -python -exit flow/dft/scan_description.py > $(TOP_SCAN)/scan.log 2>&1 \
 		|| { grep -v '^\[WARNING' $(TOP_SCAN)/scan.log; exit 1; }
 	cat $(TOP_SCAN)/scan.txt
-	mv $@.new $@
+	$(DFT_KEEP_IF_SAME)
 
 # Shift simulations
 slice-scan-sim: $(SLICE_SCAN)/scan.json

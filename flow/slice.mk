@@ -15,7 +15,8 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk \
 	WORK_HOME=$(SLICE_WORK) \
 	NUM_CORES=$(SLICE_THREADS) \
-	DONT_USE_CELLS='$(SLICE_DONT_USE)'
+	DONT_USE_CELLS='$(SLICE_DONT_USE)' \
+	PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/slice/scan_enable_split.tcl
 
 SLICE_MODES = flow func shift capture
 
@@ -68,8 +69,11 @@ SLICE_LOGS = $(SLICE_WORK)/logs/asap7/pxa_slice/base
 $(SLICE_LOGS)/4_1_cts.log: $(SLICE_RESULTS)/3_3_place_gp.odb flow/common/post_cts.tcl
 	$(SLICE_ORFS) cts
 
-$(SLICE_LOGS)/5_3_fillcell.log: $(SLICE_LOGS)/4_1_cts.log
-	$(SLICE_ORFS) route
+# The detailed route starts with the scan-enable split (flow/slice/scan_enable_split.tcl), so a change to it
+# routes again from the global route's database, which stands.
+$(SLICE_LOGS)/5_3_fillcell.log: $(SLICE_LOGS)/4_1_cts.log flow/slice/scan_enable_split.tcl
+	$(SLICE_ORFS) $(SLICE_RESULTS)/5_1_grt.odb
+	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(SLICE_LOGS)/6_report.log: $(SLICE_LOGS)/5_3_fillcell.log
 	$(SLICE_ORFS) $(SLICE_LOGS)/6_report.log $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.sdc

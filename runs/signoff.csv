@@ -8,18 +8,18 @@ pxa_slice,bench_virus_end_ns,2616
 pxa_slice,bench_virus_start_ns,960
 pxa_slice,bench_window_end_ns,3085
 pxa_slice,bench_window_start_ns,353
-pxa_slice,cell_area_um2,3266.74
+pxa_slice,cell_area_um2,3268.78
 pxa_slice,core_area_um2,5222.59
 pxa_slice,die_area_um2,5539.07
 pxa_slice,excepted_endpoints,0
 pxa_slice,exceptions,1
-pxa_slice,hold_slack_ns,0.016134
+pxa_slice,hold_slack_ns,0.015864
 pxa_slice,period_ns,1
-pxa_slice,power_mw,4.9847
-pxa_slice,setup_slack_ns,0.039361
+pxa_slice,power_mw,4.98518
+pxa_slice,setup_slack_ns,0.041457
 pxa_slice,synth_cells,25043
 pxa_slice,timed_endpoints,17462
-pxa_slice,wire_length_um,162685
+pxa_slice,wire_length_um,162846
 shortwing_pxa,bench_batch_grants_per_cycle,2.886
 shortwing_pxa,bench_grants_per_cycle,3.961
 shortwing_pxa,bench_idle_end_ns,4664
