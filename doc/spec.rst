@@ -615,6 +615,8 @@ Scan ports are in the RTL with ``scan_out`` tied low and are listed as inserted.
 ASAP7 scan flops have only an inverted output, so chains invert.
 Shift runs at 100 MHz and capture at speed.
 
+``scan_en`` reaches every scan flop through a buffer tree that the flow's design repair builds. In the slice, no net of that tree drives more than 16 loads: the detailed route starts by cutting any larger net into groups by place, each behind its own buffer. Design repair judges slew on the global route's estimate, and on the slice's routed layout a 63-load net of the tree reached 360 ps at FF against the 320 ps limit where the estimate saw none (run 032); the nets of up to 16 loads read at most 48 ps once split (run 033). The top's tree had no net over 16 loads at run 032's global route, so the top's flow has no such step.
+
 The lockup latch in front of a slice opens on the low phase, so at the core clock the bit would have half a period to reach the slice's first scan flop.
 That path matters only while ``scan_en`` is 1, which happens in shift alone, so the at-speed modes time its setup as false and keep its hold.
 The exception ends on the slices' scan input pins, which are endpoints where the slices are read as their Liberty views; the flat timing check links both levels' netlists, where those pins are hierarchical and bound a path only as a through point, so there the same exception names them with ``-through`` (the check sets ``::flat_read``), and the check fails on any constraint that names a pin the flat read does not take as a start or end point.

@@ -338,3 +338,14 @@ Each run has a short record beside this file.
      - 0 (slice)
      - 3,267 (slice)
      - ``022-clock-gating``
+   * - 033
+     - f241ce2 (scan-enable split)
+     - slice
+     - detailed route again from run 032's global route, finished, streamed, views, hand-off; ``signoff`` ends in ``SIGNOFF PASS``
+     - +41.5 (extracted)
+     - 0
+     - +15.9 (FF, extracted)
+     - 0
+     - 0
+     - 3,269
+     - ``023-scan-enable-split-top-route``

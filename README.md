@@ -30,7 +30,7 @@ SS is the slow corner (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Slice outline | 58% utilization, aspect at most 1.3 | 57.7%, 66.9 x 83.2 um, 1.24 | `runs/004` (a09dfed) |
 | Block outline | aspect at most 1.5, channels at most 10 um | 307.96 x 311.31 um, 1.011; channels 9.86 um; spine 70.20 um, north band 60.21 um | `scripts/check_floorplan.py` on run 024's floorplan (e16c3ff) |
 | Top placed timing (trial goal) | WNS no worse than -50 ps at SS | +58.4 ps, TNS 0 (run 014, with the flow's setup repair run in memory); run 009 read -170.9 ps before that repair and +1.9 ps after | `make top-timing` (`runs/009`, `runs/013`) |
-| Core clock 1.0 GHz, slice | setup and hold met in every mode, SS and FF, extracted | with the clock gating, run 032: setup +39.4 ps (SS), hold +16.1 ps (FF), but `electrical` fails (22 scan-enable pins over 320 ps, worst 360 ps at FF), so no `SIGNOFF PASS`; run 031: +42.6 and +17.6 ps, 16 pins over at FF. Before it, run 029: +1.3 and +14.4 ps, `SIGNOFF PASS` | `signoff run signoff/pxa_slice.toml --record` on runs 031 (a7e96ac) and 032 (66d2a1f, `runs/022`) and run 029 (3d63203, `runs/020`) |
+| Core clock 1.0 GHz, slice | setup and hold met in every mode, SS and FF, extracted | with the clock gating and the scan-enable split, run 033: setup +41.5 ps (SS), hold +15.9 ps (FF), worst slew 283.2 ps (TT) against 320 ps, and a whole `signoff` run ends in `SIGNOFF PASS`. Runs 031 and 032 on the same RTL had missed only `electrical` (16 and 22 scan-enable pins over 320 ps, worst 360 ps at FF). Before the gating, run 029: +1.3 and +14.4 ps, `SIGNOFF PASS` | `signoff run signoff/pxa_slice.toml --record` on run 033 (f241ce2, `runs/023`), runs 031 (a7e96ac) and 032 (66d2a1f, `runs/022`) and run 029 (3d63203, `runs/020`) |
 | Slice clock skew and slew | skew within the hierarchy's 100 ps, slew at most 60 ps | 25.0 ps skew, 24.7 ps slew, 250 ps latency | `runs/008` |
 | Core clock 1.0 GHz, top | setup and hold met in every mode, SS and FF, extracted | run 029: setup -20.5 ps (SS) on 7 of 170 output ports (`dd2_gnt_data[27]`), hold -13.9 ps (FF) on 216 input-port paths into the north band's ingress registers; the register paths meet both (run 025's -83.1 ps on the credit counters and -18.8 ps of shift hold are gone). Flat timing of both levels: -0.7 ps at SS on `dd2_gnt_data[27]`, hold +0.6 ps at FF: **missed** | `signoff` on run 029 at ad043d8 (`runs/021`); `make flat-timing` on run 029 at 539e0b7 |
 | Core skew across the hierarchy | at most 100 ps | run 029: 77.7 ps (SS) and 65.6 ps (FF) on the routed tree with the corrections in the tree stage, extracted; the eight slices' registers within 12.6 ps of each other at SS. Run 025: 120.3 and 88.8 ps, missed at SS | `make clock-skew` on run 029 (3d63203, `runs/020`); run 025 (`runs/017`) |
@@ -50,6 +50,7 @@ Closed at this commit:
 * Murphi models of the link protocol and the slice pipeline, both on the RTL's takeover-hold rule (`make model`, about 7 minutes on one core), each shown to catch its fault variants.
 * The whole RTL at full size, frozen at d159627, with two changes since for a report's reason. The clock gating for idle power (8b923fa, a7e96ac; specification, "Clock gating"): the slices' request fields clocked with their valid pins, their watermarks, grant fields, issued counts and record of grants away on the queue clock, the lanes' port data with the valid pin and the egress data with the pick; bench, coverage and mutants pass on it. And the grant merge gates each slice's FIFO control on that slice's terms beside its FIFOs, and its pick state on any ready head (84c3414), which removed the merge gate's setup miss (-60.1 ps in run 018). The merge registers each FIFO's readiness a cycle ahead and reads the egress data in a cycle of its own (uncontended latency 9 of 10 cycles).
 * The self-checking testbench with its reference model: twelve runs pass on the RTL and on both levels' netlists; mutants and coverage pass their bars at both levels and run in CI.
+* The slice on the clock gating, signed off (run 033 at f241ce2, `runs/023`): a whole `signoff` run ends in `SIGNOFF PASS`, setup +41.5 ps at SS, hold +15.9 ps at FF, 4.99 mW. Runs 031 and 032 had missed only `electrical`, on one scan-enable net of 60 to 63 loads whose routed wire took its far pins to 360 ps at FF while the flow's estimate saw none; the detailed route now starts by cutting every scan-enable net of more than 16 loads into groups by place, each behind its own buffer (`flow/slice/scan_enable_split.tcl`; 5 nets, 14 buffers), and the tree's worst pin reads 151.6 ps at FF.
 * The slice before the clock gating: routed, finished and streamed, its views written one corner per session (`make slice-abstract`), its hand-off folder built by `make slice-handoff`, and a whole `signoff` run ending in `SIGNOFF PASS` (runs 008, 018 and 029).
 * Both levels build from a clean checkout to GDS with their hand-off folders (`make slice-handoff`, then `make top-dp top-cts top-grt top-route top-finish top-handoff`): run 018 took 3 hours 10 minutes on 15 cores, slice first (`runs/015`); run 024's top took about 1 hour from placement to global route with 4 threads per stage, and run 025's converged route 3 hours 23 minutes with 12 (`runs/016`, `runs/017`). Run 025's hand-off folder holds its GDS, LEF, Liberty at SS, TT and FF (one corner per session), netlist, SPEF, SDC and scan description.
 * The top's floorplan for routability (e16c3ff): spine 70 um and north band 60 um, placement density 0.35, tree buffers BUFx4 and BUFx8, the egress port registers beside their pins. Judged at global route over five runs from one synthesis, it took the spine's densest bin from 76% to 53% and the router's first pass from 24,523 violations in 96 minutes to 19,869 in 45 (`runs/016`).
@@ -63,7 +64,6 @@ Closed at this commit:
 
 Open:
 
-* The slice on the clock gating (runs 031 and 032, `runs/022`): every `signoff` check passes but `electrical`: the scan-enable pins of one net and the buffer that repair hung on it reach 335 ps at FF in run 031 and 360 ps in run 032, whose slew repair keeps a fifth to spare, against 320 ps. The flow's estimate does not see that net's extracted slew; its route and load split are next.
 * The top on the clock gating: run 032's top (148cbc1 and run 032's slice views) has reached global route with no overflow (18.95% of the resources, 864,595 um of wire; 17 wide leaves split and 2 SRAM gates moved in the tree stage, 1,459 balance buffers, 4,034 and 146 hold buffers; setup +67.2 ps at SS and hold +10.0 ps at FF on the global route's estimate); detailed route, finish, hand-off and `signoff` are next, and the own checks after them.
 * Top timing and slew, extracted, on the RTL before the clock gating (run 029, `runs/021`): setup -20.5 ps at SS on 7 of 170 output ports (the die-to-die grant data, `dd2_gnt_data[27]` worst); hold -13.9 ps at FF on 216 input-port paths into the north band's ingress registers, which stand about 75 ps behind the register that the port budget refers to (the flow's estimate had chosen another reference, so its hold repair left them); one pin at 321.6 ps against 320 ps; 19 clock pins over 60 ps at TT (worst 72.4 ps), on two leaves whose registers lie in two groups 130 um apart, one compact leaf, and one SRAM whose gate stands 19.8 um from its pin.
 * The routed ECO against these (run 030, `make top-eco` from the flow's final database, `runs/021`): its timing step now mends the clock nets itself and reads sign-off's parasitics before the constraints; on run 029 it put in 625 hold buffers, resized 17 cells for the outputs' setup (+0.2 ps in its own view), split 4 leaves, sized up 6 and moved the SRAM gate. Its first route, legalized without the flow's one-site padding, kept 2,074 M1 spacing markers through two passes (4,351 then 3,402 violations, 1 h 19 min each) and was stopped; the second, with the padding, ended its first pass with 4,893 and the same 2,074 on M1, a layer that carries no routing, so their cause is not the ECO's placement; the router's own check on the unchanged final database finds none on M1 (and 589 small markers on M2 to M6 that sign-off's `routing` and `drc` do not report), so one of the ECO's other steps makes them, still to be found. It was stopped there, so the ECO has no routed result and the top's figures above are run 029's. Runs 026 and 027 (`runs/018`) had tried the ECO's older clock step on run 025 and stopped in routing.
