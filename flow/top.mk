@@ -52,7 +52,20 @@ TOP_SDC = $(addprefix flow/sdc/shortwing_pxa_,flow.sdc common.sdc register_port.
 TOP_SYNTH_INPUTS = $(TOP_RTL) designs/shortwing_pxa.json $(TOP_SDC) flow/top/synth_canonicalize.tcl \
 	flow/common/synth_canonicalize.tcl flow/common/pxa_clock_gate_icg.v flow/common/scan_swap.tcl
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_SYNTH_INPUTS) | $(SLICE_VIEWS_PREREQ)
+# The slice's abstract as the top's synthesis took it. ORFS reads the LEFs into the synthesis database, and every
+# later stage keeps the slice's master from there, so a slice whose abstract changed in content (its size, pins
+# or obstructions) builds the top again from synthesis. The copy keeps its date while the content is the same.
+# Run 032's top was rebuilt from placement only, on a master from an earlier slice (66.938 x 83.173 um against
+# run 033's 66.768 x 82.96 um), and its sign-off found the GDS and the LEF differ from the layout's.
+TOP_SLICE_LEF = $(if $(filter 4,$(words $(wildcard $(SLICE_FINAL_VIEWS)))),$(SLICE_RESULTS_DIR),$(SLICE_PLACED_VIEWS))/pxa_slice.lef
+TOP_SLICE_LEF_SEEN = $(TOP_WORK)/slice_abstract_seen.lef
+
+.PHONY: top-slice-lef-seen
+$(TOP_SLICE_LEF_SEEN): top-slice-lef-seen | $(SLICE_VIEWS_PREREQ)
+	@mkdir -p $(TOP_WORK)
+	@if cmp -s $(TOP_SLICE_LEF) $@; then :; else cp $(TOP_SLICE_LEF) $@; echo "$@: the slice's abstract changed"; fi
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_SYNTH_INPUTS) $(TOP_SLICE_LEF_SEEN) | $(SLICE_VIEWS_PREREQ)
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 top-synth: $(TOP_RESULTS)/1_synth.odb

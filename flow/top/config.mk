@@ -100,7 +100,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # that their shift paths need fewer hold buffers.
 export POST_CTS_TCL = $(FLOW_TOP)/post_cts.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired with 15 ps to spare: run 032's top read +10.0 ps at FF on its global route's estimate with
+# 10, and -1.1 ps at FF once routed and extracted (one scan-input endpoint in the grant merge).
+export HOLD_SLACK_MARGIN = 15
 # Setup is repaired after the tree and at global route with 80 ps to spare: the crossbar's credit counters in the
 # north band read +1.0 ps at run 024's global route and -80.9 ps on its extracted layout, a path of four long-wire
 # buffer chains whose estimate falls short of the extraction by about that much.
