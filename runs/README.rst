@@ -330,14 +330,14 @@ Each run has a short record beside this file.
    * - 032
      - 66d2a1f (slice slew margin 20)
      - slice, then top
-     - slice: routed, streamed, views; ``signoff`` passes every check but electrical (21 to 22 scan-enable pins over 320 ps, worst 360 ps at FF); top: global route on its views, no overflow, 17 leaves split, 1,459 balance and 4,180 hold buffers
-     - slice +39.4 (extracted); top +67.2 (estimate)
-     - 
-     - slice +16.1 (FF, extracted); top +10.0 (FF, estimate)
+     - slice: routed, streamed, views; ``signoff`` passes every check but electrical (21 to 22 scan-enable pins over 320 ps, worst 360 ps at FF); top: global route on its views, no overflow, 17 leaves split, 1,459 balance and 4,180 hold buffers; then routed (0 violations, 7 passes, 4 h 24 min), finished, hand-off; ``signoff`` without drc: lvs and macros fail (the top holds an earlier slice abstract), clocks and setup pass
+     - slice +39.4 (extracted); top +57.8 (extracted)
+     - 0 (top)
+     - slice +16.1 (FF, extracted); top -3.6 (SS, shift), -1.1 (FF)
      - 0
-     - 0 (slice)
-     - 3,267 (slice)
-     - ``022-clock-gating``
+     - 0 (slice); top: router 0, deck not run
+     - 3,267 (slice); 7,472 (top)
+     - ``022-clock-gating``, ``023-scan-enable-split-top-route``
    * - 033
      - f241ce2 (scan-enable split)
      - slice

@@ -5,11 +5,11 @@ Raster is spread over the dies, so the quads for one screen tile can come from a
 It is one top level, `shortwing_pxa`, with the link ports, eight 256x64 SRAMs for the pending queues, the crossbar, the grant merge and control and test, around eight copies of one hardened partition, the ordering slice `pxa_slice`.
 It targets ASAP7 at 1.0 GHz.
 
-**The design is not signed off.** The RTL now gates the slices' and lanes' data registers for idle power (8b923fa, a7e96ac; `runs/022`), so the layouts before it no longer match the RTL. On that RTL the slice has been built twice (runs 031 and 032): every `signoff` check passes but `electrical`, on one scan-enable net whose pins reach up to 360 ps against 320 ps (setup +39.4 ps at SS, hold +16.1 ps at FF), and the top has reached global route on run 032's slice with no overflow; it has not been routed, so the top's sign-off figures below are still run 029's, on the RTL before the gating. Before the gating the slice was signed off: a whole `signoff` run ended in `SIGNOFF PASS` (`runs/008`, again on run 018's rebuild at 41941de, `runs/016`, and on run 029's rebuild at 3d63203, `runs/020`). The top level of run 029 (rebuilt at 3d63203, routed to convergence, streamed, hand-off views) has been judged by `signoff` in all five modes (`runs/021`): LVS, routing, the DRC deck (no marker in its judged rules on the 199 of 992 windows it draws), equivalence, gate-level simulation, IR, crossings and every constraint check pass, and it misses by 20.5 ps of setup on 7 output ports, 13.9 ps of hold at FF on 216 input-port paths, one pin 1.6 ps over the slew limit and 19 clock pins over 60 ps at TT (worst 72.4 ps). The routed ECO against these misses (run 030) has no routed result: its router kept 2,074 M1 spacing markers through every pass, with or without padding, which the unchanged database does not have (`runs/021`). Of the project's own checks, idle power misses (34.4%) and flat timing misses by 0.7 ps on the same output as sign-off.
+**The design is not signed off.** The RTL now gates the slices' and lanes' data registers for idle power (8b923fa, a7e96ac; `runs/022`). On that RTL the slice is signed off: run 033 (f241ce2, `runs/023`), whose detailed route starts by splitting the scan-enable tree's nets of more than 16 loads by place, ends a whole `signoff` run in `SIGNOFF PASS` (setup +41.5 ps at SS, hold +15.9 ps at FF). The top on that RTL (run 032, 148cbc1) is routed to 0 violations, finished, streamed and its hand-off views written, and `signoff` has judged it in all five modes with every check but `drc`: setup is met everywhere (+57.8 ps at SS), `clocks` passes, and the own checks pass for idle power (13.4% against 15%), skew (76.2 ps at SS), IR drop, SLVT share and MBIST. But that top holds the slice master of an earlier slice abstract (66.938 x 83.173 um, against the slice's 66.768 x 82.96 um), because it was rebuilt from placement only and ORFS keeps the master its synthesis read; sign-off's `lvs` and `macros` fail on it, so none of its figures is a sign-off. The flow now rebuilds the top from synthesis when the slice's abstract changes (627615b), and the top is to be rebuilt. On that layout it also misses by 1.1 ps of hold at FF on one endpoint, 3.6 ps of shift hold at SS on one scan input, and 4 pins over the slew limit (worst 347.3 ps). The last fully consistent top is run 029, on the RTL before the gating (`runs/021`): every check but setup (-20.5 ps on 7 outputs), input hold (-13.9 ps) and slew passed there, LVS and the DRC deck included.
 
-The RTL is frozen at d159627 (see the specification, "RTL freeze"): from there on, an RTL change needs a reason from a report, a review finding or a failing test. Two changes have been made since, each with its reason: the grant merge's clock gate split per slice (84c3414), and clock gating for idle power (8b923fa, a7e96ac), for the idle power check's 34.4% on run 029. The second changes both levels, so run 029's layouts no longer match the RTL; the slice has been built again on it (run 031, `runs/022`) and the top has reached global route (see "Closed and open").
+The RTL is frozen at d159627 (see the specification, "RTL freeze"): from there on, an RTL change needs a reason from a report, a review finding or a failing test. Two changes have been made since, each with its reason: the grant merge's clock gate split per slice (84c3414), and clock gating for idle power (8b923fa, a7e96ac), for the idle power check's 34.4% on run 029. The second changes both levels, so run 029's layouts no longer match the RTL; the slice has been built again on it and signed off (run 033, `runs/023`), and the top has been routed on it (run 032), on a stale slice master (see "Closed and open").
 
-![Top level routed to convergence, run 029: the spine between the slice rows, the north band with the lanes' logic between their SRAMs, and no router violation left; the picture is the routing view that the flow's final report writes (`make top-finish`, `final_routing.webp.png`), copied unchanged](doc/images/top_routed.png)
+![Top level routed to convergence, run 032 on the clock-gated RTL: the spine between the slice rows, the north band with the lanes' logic between their SRAMs, and no router violation left; this layout holds the slices as an earlier slice abstract, 0.17 by 0.21 um larger than run 033's, so its LVS fails (see "Closed and open"); the picture is the routing view that the flow's final report writes (`make top-finish`, `final_routing.webp.png`), copied unchanged](doc/images/top_routed.png)
 
 ## Targets and results
 
@@ -32,15 +32,15 @@ SS is the slow corner (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Top placed timing (trial goal) | WNS no worse than -50 ps at SS | +58.4 ps, TNS 0 (run 014, with the flow's setup repair run in memory); run 009 read -170.9 ps before that repair and +1.9 ps after | `make top-timing` (`runs/009`, `runs/013`) |
 | Core clock 1.0 GHz, slice | setup and hold met in every mode, SS and FF, extracted | with the clock gating and the scan-enable split, run 033: setup +41.5 ps (SS), hold +15.9 ps (FF), worst slew 283.2 ps (TT) against 320 ps, and a whole `signoff` run ends in `SIGNOFF PASS`. Runs 031 and 032 on the same RTL had missed only `electrical` (16 and 22 scan-enable pins over 320 ps, worst 360 ps at FF). Before the gating, run 029: +1.3 and +14.4 ps, `SIGNOFF PASS` | `signoff run signoff/pxa_slice.toml --record` on run 033 (f241ce2, `runs/023`), runs 031 (a7e96ac) and 032 (66d2a1f, `runs/022`) and run 029 (3d63203, `runs/020`) |
 | Slice clock skew and slew | skew within the hierarchy's 100 ps, slew at most 60 ps | 25.0 ps skew, 24.7 ps slew, 250 ps latency | `runs/008` |
-| Core clock 1.0 GHz, top | setup and hold met in every mode, SS and FF, extracted | run 029: setup -20.5 ps (SS) on 7 of 170 output ports (`dd2_gnt_data[27]`), hold -13.9 ps (FF) on 216 input-port paths into the north band's ingress registers; the register paths meet both (run 025's -83.1 ps on the credit counters and -18.8 ps of shift hold are gone). Flat timing of both levels: -0.7 ps at SS on `dd2_gnt_data[27]`, hold +0.6 ps at FF: **missed** | `signoff` on run 029 at ad043d8 (`runs/021`); `make flat-timing` on run 029 at 539e0b7 |
-| Core skew across the hierarchy | at most 100 ps | run 029: 77.7 ps (SS) and 65.6 ps (FF) on the routed tree with the corrections in the tree stage, extracted; the eight slices' registers within 12.6 ps of each other at SS. Run 025: 120.3 and 88.8 ps, missed at SS | `make clock-skew` on run 029 (3d63203, `runs/020`); run 025 (`runs/017`) |
-| SLVT share | at most 32% of cells | 22.6% slice, 12.5% top, 20.7% overall | `make slvt-share` on run 029 |
+| Core clock 1.0 GHz, top | setup and hold met in every mode, SS and FF, extracted | run 032 on the clock-gated RTL, whose slices are an earlier abstract (so not a sign-off): setup +57.8 ps (SS) in every mode; hold -1.1 ps at FF on one grant-merge scan input, -3.6 ps at SS in shift from `scan_in[19]`. Flat timing of both levels on it: setup +31.7 ps at SS, hold -1.1 ps at FF in func, capture, mbist and tap: **missed**. Run 029, before the gating: setup -20.5 ps on 7 output ports, hold -13.9 ps on 216 input paths | `signoff --only` (all but `drc`) on run 032 at 56434e5 (`runs/023`); `make flat-timing` on run 032 and run 033's slice; `runs/021` |
+| Core skew across the hierarchy | at most 100 ps | run 032's top with run 033's slices: 76.2 ps (SS) and 64.2 ps (FF), extracted; run 029: 77.7 and 65.6 ps | `make clock-skew` on run 032 (`runs/023`) and run 029 (`runs/020`) |
+| SLVT share | at most 32% of cells | 17.8% of 264,224 cells over run 032's top and run 033's slices; run 029: 22.6% slice, 12.5% top, 20.7% overall | `make slvt-share` on runs 032 and 029 |
 | Scan chains | 32, longest within 3% of mean | 32 chains of 900 and 901 flops with 34 lockup latches (top segments ahead of the slices' 4 x 604-605); all 32 shift through run 029's final netlists (1,029 shift cycles, 0 failing), and the broken case fails on exactly its two chains | `make top-scan-sim` on run 029 (and runs 024, 025), `make top-scan-broken` on run 024 |
 | Four-state reset | no control output unknown after reset | none unknown, on the RTL and on the synthesized netlists | `make reset-xcheck` on run 024's netlists |
-| Static IR drop | 3% per rail at 1.25 x virus load, top plus slice | run 029: VDD 11.75 mV (1.68%), VSS 12.01 mV (1.72%) at u_slice2, each bump fed as its 16 um pad; sign-off's own drop at the workload 0.80% | `make ir-drop` on run 029; `signoff` `ir` on run 029 (`runs/021`); runs 024 and 025 read 1.78% and 1.70% |
-| Idle standard-cell power | at most 15% of the workload's | run 029 (before the clock gating): 34.4% (30.34 of 88.24 mW, typical): **missed**. With the clock gating, on run 031's final slices and the top's synthesized netlist, which has no tree or wires: 7.3% (4.81 of 66.01 mW; slices 3.18 of 58.18 mW), not judged, since run 029's top tree alone drew 4.7 mW idle | `make idle-power` on run 029; `make idle-power TOP_RESULTS=` a folder with the top's synthesized netlist of 148cbc1 (`runs/022`) |
-| MBIST through the TAP on the netlist | passes | passes on run 029's final netlists of both levels (STATUS 0xa0: done, no fail flag), as on runs 024 and 025 | `make mbist-netlist` on run 029 |
-| DRC, LVS, antennas | clean | slice: 0 in judged rules, LVS clean, no antenna violation; top (run 029): the router ends with 0 violations, `signoff` `routing` and `lvs` pass, and `drc` passes: no marker in its judged rules on the 199 of 992 windows that sign-off draws (122,802 markers lie in 18 rules that sign-off leaves unjudged, as stock blocks break them too); the kit has no antenna rules (`antenna` N/A) | `runs/008`; `signoff` on run 029 (`runs/021`; `drc` alone, 2 jobs, 2 h 35 min) |
+| Static IR drop | 3% per rail at 1.25 x virus load, top plus slice | run 032's top with run 033's slices: VDD 11.77 mV (1.68%), VSS 12.00 mV (1.71%) at u_slice2; run 029: 1.68% and 1.72% | `make ir-drop` on runs 032 and 029; `signoff` `ir` passes on run 032 |
+| Idle standard-cell power | at most 15% of the workload's | with the clock gating, on run 032's routed top and run 033's slices: 13.4% (10.59 of 79.24 mW, typical), passes; the top's clock tree draws 4.60 mW of it. Run 029, before the gating: 34.4% | `make idle-power` on run 032 (`runs/023`) and run 029 (`runs/021`) |
+| MBIST through the TAP on the netlist | passes | passes on run 032's final top netlist with run 033's slices (STATUS 0xa0: done, no fail flag), as on runs 024, 025 and 029 | `make mbist-netlist` on run 032 |
+| DRC, LVS, antennas | clean | slice: 0 in judged rules, LVS clean, no antenna violation; top (run 029): the router ends with 0 violations, `signoff` `routing` and `lvs` pass, and `drc` passes: no marker in its judged rules on the 199 of 992 windows that sign-off draws (122,802 markers lie in 18 rules that sign-off leaves unjudged, as stock blocks break them too); the kit has no antenna rules (`antenna` N/A); top (run 032): `routing` passes, `lvs` fails, since the layout's slice master is an earlier abstract, and `drc` was not run | `runs/008`; `signoff` on run 029 (`runs/021`; `drc` alone, 2 jobs, 2 h 35 min); `signoff --only` on run 032 (`runs/023`) |
 
 ## Closed and open
 
@@ -50,6 +50,7 @@ Closed at this commit:
 * Murphi models of the link protocol and the slice pipeline, both on the RTL's takeover-hold rule (`make model`, about 7 minutes on one core), each shown to catch its fault variants.
 * The whole RTL at full size, frozen at d159627, with two changes since for a report's reason. The clock gating for idle power (8b923fa, a7e96ac; specification, "Clock gating"): the slices' request fields clocked with their valid pins, their watermarks, grant fields, issued counts and record of grants away on the queue clock, the lanes' port data with the valid pin and the egress data with the pick; bench, coverage and mutants pass on it. And the grant merge gates each slice's FIFO control on that slice's terms beside its FIFOs, and its pick state on any ready head (84c3414), which removed the merge gate's setup miss (-60.1 ps in run 018). The merge registers each FIFO's readiness a cycle ahead and reads the egress data in a cycle of its own (uncontended latency 9 of 10 cycles).
 * The self-checking testbench with its reference model: twelve runs pass on the RTL and on both levels' netlists; mutants and coverage pass their bars at both levels and run in CI.
+* Idle power with the clock gating: 13.4% of the workload's standard-cell power (10.59 of 79.24 mW, typical) on run 032's routed top and run 033's slices, against 15% (`make idle-power`, `runs/023`); run 029 before the gating read 34.4%. The top's layout is to be rebuilt (below), and the check runs again on it.
 * The slice on the clock gating, signed off (run 033 at f241ce2, `runs/023`): a whole `signoff` run ends in `SIGNOFF PASS`, setup +41.5 ps at SS, hold +15.9 ps at FF, 4.99 mW. Runs 031 and 032 had missed only `electrical`, on one scan-enable net of 60 to 63 loads whose routed wire took its far pins to 360 ps at FF while the flow's estimate saw none; the detailed route now starts by cutting every scan-enable net of more than 16 loads into groups by place, each behind its own buffer (`flow/slice/scan_enable_split.tcl`; 5 nets, 14 buffers), and the tree's worst pin reads 151.6 ps at FF.
 * The slice before the clock gating: routed, finished and streamed, its views written one corner per session (`make slice-abstract`), its hand-off folder built by `make slice-handoff`, and a whole `signoff` run ending in `SIGNOFF PASS` (runs 008, 018 and 029).
 * Both levels build from a clean checkout to GDS with their hand-off folders (`make slice-handoff`, then `make top-dp top-cts top-grt top-route top-finish top-handoff`): run 018 took 3 hours 10 minutes on 15 cores, slice first (`runs/015`); run 024's top took about 1 hour from placement to global route with 4 threads per stage, and run 025's converged route 3 hours 23 minutes with 12 (`runs/016`, `runs/017`). Run 025's hand-off folder holds its GDS, LEF, Liberty at SS, TT and FF (one corner per session), netlist, SPEF, SDC and scan description.
@@ -64,12 +65,11 @@ Closed at this commit:
 
 Open:
 
-* The top on the clock gating: run 032's top (148cbc1 and run 032's slice views) has reached global route with no overflow (18.95% of the resources, 864,595 um of wire; 17 wide leaves split and 2 SRAM gates moved in the tree stage, 1,459 balance buffers, 4,034 and 146 hold buffers; setup +67.2 ps at SS and hold +10.0 ps at FF on the global route's estimate); detailed route, finish, hand-off and `signoff` are next, and the own checks after them.
-* Top timing and slew, extracted, on the RTL before the clock gating (run 029, `runs/021`): setup -20.5 ps at SS on 7 of 170 output ports (the die-to-die grant data, `dd2_gnt_data[27]` worst); hold -13.9 ps at FF on 216 input-port paths into the north band's ingress registers, which stand about 75 ps behind the register that the port budget refers to (the flow's estimate had chosen another reference, so its hold repair left them); one pin at 321.6 ps against 320 ps; 19 clock pins over 60 ps at TT (worst 72.4 ps), on two leaves whose registers lie in two groups 130 um apart, one compact leaf, and one SRAM whose gate stands 19.8 um from its pin.
+* The top on the clock gating must be built again from synthesis on run 033's slice. Run 032's top (148cbc1) was routed to 0 violations in seven passes and 4 h 24 min with 12 threads and judged by `signoff` without `drc` (`runs/023`): `clocks`, setup (+57.8 ps at SS), `routing`, `equiv`, `rtl`, `gatesim`, `power` (64.1 mW), `ir` and the rest pass, but `lvs` and `macros` fail, because its slices are the master of an earlier slice abstract (66.938 x 83.173 um; the slice is 66.768 x 82.96 um) that its synthesis database read; it had been rebuilt from placement only. `top.mk` now rebuilds the top from synthesis when the slice's abstract changes (627615b). The DRC deck has not been run on it.
+* Top hold and slew, extracted, on run 032: hold -1.1 ps at FF on one grant-merge scan input (every mode) and -3.6 ps at SS in shift from `scan_in[19]`, where the global route's estimate read +10.0 ps (the top's hold margin is now 15 ps, 627615b); 4 pins over 320 ps at SS (worst `u_request_xbar/_3732_/A`, 347.3 ps) on two spine-to-north nets of about 100 um that placement's repair drove with a BUFx2 and a BUFx3, under the flow's two-fifths margin on its estimate: not yet fixed. Flat timing on run 032 with run 033's slices misses the same 1.1 ps of hold at FF.
 * The routed ECO against these (run 030, `make top-eco` from the flow's final database, `runs/021`): its timing step now mends the clock nets itself and reads sign-off's parasitics before the constraints; on run 029 it put in 625 hold buffers, resized 17 cells for the outputs' setup (+0.2 ps in its own view), split 4 leaves, sized up 6 and moved the SRAM gate. Its first route, legalized without the flow's one-site padding, kept 2,074 M1 spacing markers through two passes (4,351 then 3,402 violations, 1 h 19 min each) and was stopped; the second, with the padding, ended its first pass with 4,893 and the same 2,074 on M1, a layer that carries no routing, so their cause is not the ECO's placement; the router's own check on the unchanged final database finds none on M1 (and 589 small markers on M2 to M6 that sign-off's `routing` and `drc` do not report), so one of the ECO's other steps makes them, still to be found. It was stopped there, so the ECO has no routed result and the top's figures above are run 029's. Runs 026 and 027 (`runs/018`) had tried the ECO's older clock step on run 025 and stopped in routing.
 * The ECO's read of sign-off's SPEF finds 268 lines in each corner's file, on the tree builder's cloned clock gates (`clone_1_u_grant_merge/...`) and their nets, naming unknown nets and instances (STA-1648, STA-1650), since their names hold a `/` that the database reader takes as a hierarchy divider, so the ECO times those nets without parasitics; sign-off's own timing log on run 029 (func, SS) has no such warning.
 * Weaknesses of the clock balance, found by reasoning and by run 016's reports: its buffers (1,443 in run 024) sit below the taps, on branches that two registers do not share, so the 5% derates cost the paths between groups more than on a tree of common trunks; they toggle every cycle, so they add to the idle power; and the targets come from one wire estimate (above).
-* Idle standard-cell power on the routed top with the clock gating (8b923fa, a7e96ac). Run 029, before it, read 34.4% against 15%; on run 031's slices and the top's synthesized netlist it reads 7.3%, 12 to 13% once run 029's top tree is added to both windows, an estimate only (`runs/022`). The top must be routed and extracted on run 032's slice for the check to judge it.
 * The slice's fast-corner hold margin was thin (+2.8 ps) and flat timing on run 025 read -1.6 ps on slice scan inputs; the slice now keeps 20 ps of hold margin, and run 029's slice signs off with +14.4 ps of hold at FF, but its setup margin fell to +1.3 ps at SS on an input port's path (`req_first[0]`); with the clock gating the slice reads +42.6 and +39.4 ps (runs 031 and 032). Flat timing on run 029 first read -135.8 ps on the half-cycle path from the top's `scan_lockup_7` into `u_slice0`'s scan input, a path the at-speed constraints declare false; the flat read had dropped that exception, which named hierarchical pins as endpoints, with a warning the check passed over. The exception now names them as through points in the flat read, the check fails on such a warning, and the path is excepted in both reads (`runs/021`).
 * The bench's virus run has all four ports granting in 971 of its 1,656 cycles, so it is lighter than "all ports full".
 * Two mutants survive within the bars: a term of the slice's clock-gate enable (`credit_away`), which with the returning credit also in the enable changes no register that a port can see, and the reset term of a lane's queue gate, which changes power only.
