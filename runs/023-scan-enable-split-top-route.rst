@@ -73,7 +73,7 @@ Run 032's top, routed (148cbc1)
 0 violations after seven passes, 4 h 24 min (19,823, 2,749, 1,688, 54, 9, 9, 0), 771,029 um of wire. Then
 ``make top-finish top-handoff TOP_THREADS=12`` (13 minutes), and ``signoff run signoff/shortwing_pxa.toml
 --record`` with every check but ``drc`` (``--only``, 8 jobs, 31 minutes; the DRC deck alone took 2 h 35 min on
-run 029 and did not fit this session):
+run 029 and is left for the rebuilt top):
 
 .. code-block:: text
 
