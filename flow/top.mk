@@ -127,7 +127,9 @@ TOP_ORFS_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TOP_ROUTE_THREADS) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+# The detailed route starts with slew repair on the global route's estimate (flow/top/slew_repair.tcl), so a change
+# to it routes again from the global route's database, which stands.
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/top/slew_repair.tcl
 	$(TOP_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-route: $(TOP_RESULTS)/5_route.odb

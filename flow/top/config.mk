@@ -120,6 +120,10 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export CLOCK_GATE_DIRECT_SINKS = 8
 
 # Routing
+# Slew and load are repaired once more on the global route's last estimate, ahead of the detailed route
+# (slew_repair.tcl): run 032's extracted top had 4 pins over the slew limit at SS, and its worst already read
+# 286.6 ps on its own global route's last estimate, after the stage's setup and hold repair.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_TOP)/slew_repair.tcl
 # The router runs to convergence. From run 024's global route it took 3 hours 23 minutes with 12 threads
 # (run 025): 19,869 violations after the first pass (41 minutes), 2,527, 1,293 and 37 after the next three,
 # and 0 after four short passes on the last tiles. The slice converged in 8 passes.
