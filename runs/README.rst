@@ -349,3 +349,14 @@ Each run has a short record beside this file.
      - 0
      - 3,269
      - ``023-scan-enable-split-top-route``
+   * - 034
+     - cf74122 (top rebuilt from synthesis on run 033's slice; slew repaired again ahead of the detailed route; hold margin 15 ps)
+     - top
+     - global route from synthesis (1 h 15 min, 12 threads), no overflow; the slew step inserted 34 buffers (worst estimated slew 320.5 to 216.7 ps); detailed route with 14 threads stopped unfinished at the session's end
+     - +16.6 (estimate)
+     - 0 (estimate)
+     - +10.7 (FF, estimate)
+     - 0
+     - 
+     - 
+     - ``024-top-rebuild-slew-repair``
