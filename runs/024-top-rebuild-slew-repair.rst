@@ -87,5 +87,8 @@ other run beside it:
    [INFO DRT-0199]   Number of violations = 2572.
    [INFO DRT-0267] cpu time = 18:20:57, elapsed time = 01:30:08, memory = 22759.74 (MB), peak = 27392.19 (MB)
 
-The first two passes follow run 032's (19,823 and 2,749 with 12 threads, 56 and 91 minutes), so 14 threads did
-not shorten them.
+It converged: 0 violations after seven passes (20,827, 2,572, 1,506, 44, 1, 1, 0) in 4 h 18 min, 879,743 um of
+wire (``5_2_route.json``). The first two passes follow run 032's (19,823 and 2,749 with 12 threads, 56 and 91
+minutes), so 14 threads did not shorten them. ``make top-finish`` then wrote the final database and the GDS
+(00:17 to 00:24). The hand-off views were being written when the session's time ran out, and no ``signoff`` run,
+own check or scan simulation has read this layout yet; every figure above is the flow's own.

@@ -352,11 +352,11 @@ Each run has a short record beside this file.
    * - 034
      - cf74122 (top rebuilt from synthesis on run 033's slice; slew repaired again ahead of the detailed route; hold margin 15 ps)
      - top
-     - global route from synthesis (1 h 15 min, 12 threads), no overflow; the slew step inserted 34 buffers (worst estimated slew 320.5 to 216.7 ps); detailed route with 14 threads stopped unfinished at the session's end
+     - global route from synthesis (1 h 15 min, 12 threads), no overflow; the slew step inserted 34 buffers (worst estimated slew 320.5 to 216.7 ps); routed to 0 violations with 14 threads (7 passes, 4 h 18 min, 879,743 um), finished and streamed; not yet judged by ``signoff``
      - +16.6 (estimate)
      - 0 (estimate)
      - +10.7 (FF, estimate)
      - 0
-     - 
+     - router 0; deck not run
      - 
      - ``024-top-rebuild-slew-repair``

@@ -5,7 +5,7 @@ Raster is spread over the dies, so the quads for one screen tile can come from a
 It is one top level, `shortwing_pxa`, with the link ports, eight 256x64 SRAMs for the pending queues, the crossbar, the grant merge and control and test, around eight copies of one hardened partition, the ordering slice `pxa_slice`.
 It targets ASAP7 at 1.0 GHz.
 
-**The design is not signed off.** The RTL now gates the slices' and lanes' data registers for idle power (8b923fa, a7e96ac; `runs/022`). On that RTL the slice is signed off: run 033 (f241ce2, `runs/023`), whose detailed route starts by splitting the scan-enable tree's nets of more than 16 loads by place, ends a whole `signoff` run in `SIGNOFF PASS` (setup +41.5 ps at SS, hold +15.9 ps at FF). The top on that RTL has no judged layout that matches the slice. Run 032's top (148cbc1) was routed to 0 violations and judged by `signoff` with every check but `drc`: setup is met everywhere (+57.8 ps at SS), `clocks` passes, and the own checks pass for idle power (13.4% against 15%), skew (76.2 ps at SS), IR drop, SLVT share and MBIST. But it holds the slice master of an earlier slice abstract (66.938 x 83.173 um, against the slice's 66.768 x 82.96 um), so `lvs` and `macros` fail on it and none of its figures is a sign-off; it also missed by 1.1 ps of hold at FF, 3.6 ps of shift hold at SS and 4 pins of slew (worst 347.3 ps). Run 034 builds the top again from synthesis on run 033's slice (cf74122, `runs/024`), with 15 ps of hold margin and design repair run once more on the global route's last estimate ahead of the detailed route: it reached global route with no overflow (setup +16.6 ps at SS and hold +10.7 ps at FF by the estimate, worst estimated slew 216.7 ps), and its detailed route was stopped unfinished at the end of its session, so it is still to be routed and judged. The last fully consistent top is run 029, on the RTL before the gating (`runs/021`): every check but setup (-20.5 ps on 7 outputs), input hold (-13.9 ps) and slew passed there, LVS and the DRC deck included.
+**The design is not signed off.** The RTL now gates the slices' and lanes' data registers for idle power (8b923fa, a7e96ac; `runs/022`). On that RTL the slice is signed off: run 033 (f241ce2, `runs/023`), whose detailed route starts by splitting the scan-enable tree's nets of more than 16 loads by place, ends a whole `signoff` run in `SIGNOFF PASS` (setup +41.5 ps at SS, hold +15.9 ps at FF). The top on that RTL has no judged layout that matches the slice. Run 032's top (148cbc1) was routed to 0 violations and judged by `signoff` with every check but `drc`: setup is met everywhere (+57.8 ps at SS), `clocks` passes, and the own checks pass for idle power (13.4% against 15%), skew (76.2 ps at SS), IR drop, SLVT share and MBIST. But it holds the slice master of an earlier slice abstract (66.938 x 83.173 um, against the slice's 66.768 x 82.96 um), so `lvs` and `macros` fail on it and none of its figures is a sign-off; it also missed by 1.1 ps of hold at FF, 3.6 ps of shift hold at SS and 4 pins of slew (worst 347.3 ps). Run 034 builds the top again from synthesis on run 033's slice (cf74122, `runs/024`), with 15 ps of hold margin and design repair run once more on the global route's last estimate ahead of the detailed route: it reached global route with no overflow (setup +16.6 ps at SS and hold +10.7 ps at FF by the estimate, worst estimated slew 216.7 ps), then routed to 0 violations in seven passes (4 h 18 min with 14 threads) and finished to GDS; `signoff` and the own checks have not yet read it. The last fully consistent top is run 029, on the RTL before the gating (`runs/021`): every check but setup (-20.5 ps on 7 outputs), input hold (-13.9 ps) and slew passed there, LVS and the DRC deck included.
 
 The RTL is frozen at d159627 (see the specification, "RTL freeze"): from there on, an RTL change needs a reason from a report, a review finding or a failing test. Two changes have been made since, each with its reason: the grant merge's clock gate split per slice (84c3414), and clock gating for idle power (8b923fa, a7e96ac), for the idle power check's 34.4% on run 029. The second changes both levels, so run 029's layouts no longer match the RTL; the slice has been built again on it and signed off (run 033, `runs/023`), and the top has been routed on it (run 032), on a stale slice master (see "Closed and open").
 
@@ -65,7 +65,7 @@ Closed at this commit:
 
 Open:
 
-* The top on the clock gating must be built again from synthesis on run 033's slice. Run 032's top (148cbc1) was routed to 0 violations in seven passes and 4 h 24 min with 12 threads and judged by `signoff` without `drc` (`runs/023`): `clocks`, setup (+57.8 ps at SS), `routing`, `equiv`, `rtl`, `gatesim`, `power` (64.1 mW), `ir` and the rest pass, but `lvs` and `macros` fail, because its slices are the master of an earlier slice abstract (66.938 x 83.173 um; the slice is 66.768 x 82.96 um) that its synthesis database read; it had been rebuilt from placement only. `top.mk` now rebuilds the top from synthesis when the slice's abstract changes (627615b). The DRC deck has not been run on it. Run 034 is that rebuild (`runs/024`): synthesis to global route in 1 h 15 min with 12 threads, no overflow; its detailed route (14 threads) was stopped unfinished at the end of its session, so the rebuilt top is still to be routed, finished and judged.
+* The top on the clock gating must be built again from synthesis on run 033's slice. Run 032's top (148cbc1) was routed to 0 violations in seven passes and 4 h 24 min with 12 threads and judged by `signoff` without `drc` (`runs/023`): `clocks`, setup (+57.8 ps at SS), `routing`, `equiv`, `rtl`, `gatesim`, `power` (64.1 mW), `ir` and the rest pass, but `lvs` and `macros` fail, because its slices are the master of an earlier slice abstract (66.938 x 83.173 um; the slice is 66.768 x 82.96 um) that its synthesis database read; it had been rebuilt from placement only. `top.mk` now rebuilds the top from synthesis when the slice's abstract changes (627615b). The DRC deck has not been run on it. Run 034 is that rebuild (`runs/024`): synthesis to global route in 1 h 15 min with 12 threads, no overflow; routed to 0 violations in seven passes (4 h 18 min with 14 threads, 879,743 um) and finished to GDS; its hand-off, `signoff` (with `drc`) and own checks are still to run.
 * Top hold and slew, extracted, on run 032: hold -1.1 ps at FF on one grant-merge scan input (every mode) and -3.6 ps at SS in shift from `scan_in[19]`, where the global route's estimate read +10.0 ps (the top's hold margin is now 15 ps, 627615b); 4 pins over 320 ps at SS (worst `u_request_xbar/_3732_/A`, 347.3 ps) on two spine-to-north nets of about 100 um that placement's repair drove with a BUFx2 and a BUFx3, where the global route's own estimate already read 286.6 ps after the stage's timing repair, which keeps no slew margin. The detailed route now starts with the flow's design repair once more on that estimate (`flow/top/slew_repair.tcl`, cf74122): on run 034 it found one pin at 320.5 ps and 130 nets over the margin, inserted 34 buffers and left the worst estimated slew at 216.7 ps; it is still to be read on an extracted layout. Flat timing on run 032 with run 033's slices misses the same 1.1 ps of hold at FF.
 * The routed ECO against these (run 030, `make top-eco` from the flow's final database, `runs/021`): its timing step now mends the clock nets itself and reads sign-off's parasitics before the constraints; on run 029 it put in 625 hold buffers, resized 17 cells for the outputs' setup (+0.2 ps in its own view), split 4 leaves, sized up 6 and moved the SRAM gate. Its first route, legalized without the flow's one-site padding, kept 2,074 M1 spacing markers through two passes (4,351 then 3,402 violations, 1 h 19 min each) and was stopped; the second, with the padding, ended its first pass with 4,893 and the same 2,074 on M1, a layer that carries no routing, so their cause is not the ECO's placement; the router's own check on the unchanged final database finds none on M1 (and 589 small markers on M2 to M6 that sign-off's `routing` and `drc` do not report), so one of the ECO's other steps makes them, still to be found. It was stopped there, so the ECO has no routed result and the top's figures above are run 029's. Runs 026 and 027 (`runs/018`) had tried the ECO's older clock step on run 025 and stopped in routing.
 * The ECO's read of sign-off's SPEF finds 268 lines in each corner's file, on the tree builder's cloned clock gates (`clone_1_u_grant_merge/...`) and their nets, naming unknown nets and instances (STA-1648, STA-1650), since their names hold a `/` that the database reader takes as a hierarchy divider, so the ECO times those nets without parasitics; sign-off's own timing log on run 029 (func, SS) has no such warning.
