@@ -139,3 +139,23 @@ $(SLICE_HANDOFF)/scan.json: $(SLICE_LOGS)/6_report.log flow/dft/scan_description
 	cp $(CURDIR)/build/dft/pxa_slice/scan.json $@
 
 slice-handoff: $(SLICE_HANDOFF_FILES)
+
+# The ECO's routing steps on the slice's final database (flow/common/eco_route_probe.tcl, record 025): with no
+# edit and the non-default rules kept, the router's markers on standing clock-root wires; then with 40 buffers
+# and the rules set aside for the route, as flow/top/eco.tcl does
+SLICE_ECO_PROBE = $(SLICE_WORK)/eco_probe
+SLICE_PROBE_THREADS ?= 3
+SLICE_PROBE_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk \
+	WORK_HOME=$(SLICE_ECO_PROBE)/work \
+	NUM_CORES=$(SLICE_PROBE_THREADS) \
+	DONT_USE_CELLS='$(SLICE_DONT_USE)' \
+	run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route_probe.tcl PROBE_ODB=$(SLICE_RESULTS)/6_final.odb
+
+.PHONY: slice-eco-probe
+slice-eco-probe: $(SLICE_LOGS)/6_report.log
+	mkdir -p $(SLICE_ECO_PROBE)/keep $(SLICE_ECO_PROBE)/aside
+	$(SLICE_PROBE_RUN) RUN_LOG_NAME_STEM=eco_probe_keep PROBE_EDIT=0 PROBE_NDR=keep PROBE_END_ITER=2 \
+		PROBE_OUT=$(SLICE_ECO_PROBE)/keep
+	$(SLICE_PROBE_RUN) RUN_LOG_NAME_STEM=eco_probe_aside PROBE_EDIT=40 PROBE_NDR=aside PROBE_END_ITER=5 \
+		PROBE_OUT=$(SLICE_ECO_PROBE)/aside

@@ -120,8 +120,8 @@ utl::info FLW 952 "eco: $changed new, resized or moved cells to legalize"
 # legalized its 653 new and changed cells without it, and its router ended each of its first two passes with
 # 2,074 spacing markers on M1, where no net is routed (MIN_ROUTING_LAYER is M2); run 027 had 1,530 there after
 # its second pass. The second try, with the padding, ended its first pass with the same 2,074, so the padding
-# is not their cause; the router's own check on the unchanged final database finds no M1 marker, so one of the
-# steps above makes them (record 021).
+# is not their cause; the router's own check on the unchanged final database finds no M1 marker (record 021).
+# The likely cause is the router's reading of standing wires under a non-default rule (below, record 025).
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
@@ -222,10 +222,33 @@ foreach net $crossing {
 }
 utl::info FLW 950 "eco: $rerouted nets with changed pins and $crossed nets over changed cells to route again"
 
+# Non-default rules of the nets whose wires stand
+# The router reads a standing wire of a net with a non-default rule (the clock roots' double spacing) against
+# that rule, finds it too close to the rails, and leaves it, since it does not rip up standing wires. On the
+# slice's final database (run 035) with no edit at all, its first pass ended with 52 spacing markers, 8 on M1
+# and 44 on M2, every one on a clock root or its delay buffers' nets against VDD, VSS or a neighbour, and the
+# next two passes left all 52; with the rule taken off those 27 nets the same pass ended with none (record 025).
+# Run 030's 2,074 M1 markers, which no pass reduced either, look like the same kind, but they were not read by
+# net, so that is not shown on the top yet. The rule is taken off only for the route, and put back afterwards, so
+# that the database keeps it; nets routed again here keep theirs.
+set ndr_kept {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+    lappend ndr_kept [list $net $rule]
+    $net setNonDefaultRule NULL
+  }
+}
+utl::info FLW 954 "eco: non-default rule set aside on [llength $ndr_kept] nets whose wires stand"
+
 # Routing
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 5
+foreach entry $ndr_kept {
+  lassign $entry net rule
+  $net setNonDefaultRule $rule
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 
