@@ -24,7 +24,7 @@ SLICE_ABSTRACT_ODB = $(firstword $(wildcard $(SLICE_RESULTS_DIR)/4_cts.odb $(SLI
 SLICE_PLACED_VIEWS = $(CURDIR)/build/shortwing_pxa/slice_placed
 
 .PHONY: top-synth top-floorplan top-place top-check top-timing top-early top-bumps floorplan-check \
-	top-dp top-cts top-grt top-route top-finish top-eco-clock top-eco top-handoff
+	top-dp top-cts top-grt top-route top-finish top-eco-clock top-eco top-eco-slew top-handoff
 
 # The slice's views, or until it has them an abstract of its latest database
 SLICE_FINAL_VIEWS = $(addprefix $(SLICE_RESULTS_DIR)/pxa_slice,.lef _slow.lib _typ.lib _fast.lib)
@@ -166,20 +166,38 @@ top-eco:
 		ECO_STEP=timing ECO_BASE_ODB=$(TOP_ECO_BASE) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
-# Hand-off views: GDS, abstract, Liberty per corner, netlist, parasitics, constraints and scan chains
-TOP_HANDOFF = $(TOP_WORK)/handoff
-TOP_VIEWS = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/write_views.tcl HANDOFF_DIR=$(TOP_HANDOFF) \
-	VIEW_SDC_FILE=$(CURDIR)/flow/sdc/shortwing_pxa_func.sdc
+# The slew step alone, for a layout whose timing passes (flow/top/eco.tcl): from the flow's final database into
+# the variant eco_slew, repairing slew and load with ECO_SLEW_MARGIN percent to spare. A second round starts from
+# the first one's database (TOP_ECO_SLEW_BASE) into a variant of its own (TOP_ECO_SLEW_VARIANT), against the
+# parasitics that sign-off extracted from the first.
+ECO_SLEW_MARGIN ?= 20
+TOP_ECO_SLEW_BASE ?= $(TOP_RESULTS)/6_final.odb
+TOP_ECO_SLEW_VARIANT ?= eco_slew
 
-top-handoff: $(TOP_RESULTS)/6_final.odb
+top-eco-slew: $(TOP_ECO_SLEW_BASE)
+	$(TOP_ECO_CHECK)
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_SLEW_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl \
+		RUN_LOG_NAME_STEM=6_eco_slew ECO_STEP=slew ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+		ECO_BASE_ODB=$(abspath $(TOP_ECO_SLEW_BASE)) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_SLEW_VARIANT) do-6_report do-gds
+
+# Hand-off views: GDS, abstract, Liberty per corner, netlist, parasitics, constraints and scan chains, from the
+# flow's final database or from an ECO variant's (TOP_HANDOFF_VARIANT, such as eco_slew)
+TOP_HANDOFF = $(TOP_WORK)/handoff
+TOP_HANDOFF_VARIANT ?= base
+TOP_HANDOFF_RESULTS = $(TOP_WORK)/results/asap7/shortwing_pxa/$(TOP_HANDOFF_VARIANT)
+TOP_VIEWS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_HANDOFF_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/top/write_views.tcl \
+	HANDOFF_DIR=$(TOP_HANDOFF) VIEW_SDC_FILE=$(CURDIR)/flow/sdc/shortwing_pxa_func.sdc
+
+top-handoff: $(TOP_HANDOFF_RESULTS)/6_final.odb
 	mkdir -p $(TOP_HANDOFF)
 	$(TOP_VIEWS) VIEW=lib CORNERS=slow RUN_LOG_NAME_STEM=7_views_slow
 	$(TOP_VIEWS) VIEW=lib CORNERS=typ RUN_LOG_NAME_STEM=7_views_typ
 	$(TOP_VIEWS) VIEW=lib CORNERS=fast RUN_LOG_NAME_STEM=7_views_fast
 	$(TOP_VIEWS) VIEW=abstract CORNERS=slow RUN_LOG_NAME_STEM=7_views_abstract
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/shortwing_pxa.gds
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/shortwing_pxa.spef
-	$(MAKE) --no-print-directory top-scan TOP_SCAN_ODB=$(TOP_RESULTS)/6_final.odb
+	cp $(TOP_HANDOFF_RESULTS)/6_final.gds $(TOP_HANDOFF)/shortwing_pxa.gds
+	cp $(TOP_HANDOFF_RESULTS)/6_final.spef $(TOP_HANDOFF)/shortwing_pxa.spef
+	$(MAKE) --no-print-directory top-scan TOP_SCAN_ODB=$(TOP_HANDOFF_RESULTS)/6_final.odb
 	cp $(CURDIR)/build/dft/shortwing_pxa/scan.json $(TOP_HANDOFF)/shortwing_pxa_scan.json
 	ls -l $(TOP_HANDOFF)
 

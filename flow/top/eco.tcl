@@ -1,12 +1,14 @@
-# ECO on the routed top, against sign-off's own extracted parasitics, in one of two steps (ECO_STEP)
+# ECO on the routed top, against sign-off's own extracted parasitics, in one of three steps (ECO_STEP)
 # The routed database is read with the SPEF that sign-off extracted at each corner. The clock step rebuilds the
 # parts of the tree that the extracted layout showed slow (clock_eco.tcl); the timing step repairs the remaining
 # slew, hold and setup misses by sizing and buffering. The clock step comes first and is extracted again before
 # the timing step, since a repair against a tree whose changed nets have no parasitics would see the wrong
 # arrivals (a trial on run 024 put in 421 hold buffers with the clock step and 104 without). In either step only
-# the nets whose pins changed or moved are routed again.
-if {$::env(ECO_STEP) ni {clock timing}} {
-  utl::error FLW 953 "eco: ECO_STEP is '$::env(ECO_STEP)', not clock or timing"
+# the nets whose pins changed or moved are routed again. The slew step repairs slew and load only, for a layout
+# whose timing already passes: run 036 met setup (+3.5 ps at SS) and hold (+6.6 ps at FF) and had one pin over the
+# slew limit, where the timing step's hold repair to its 15 ps margin would put in hundreds of buffers.
+if {$::env(ECO_STEP) ni {clock timing slew}} {
+  utl::error FLW 953 "eco: ECO_STEP is '$::env(ECO_STEP)', not clock, timing or slew"
 }
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
@@ -26,6 +28,7 @@ puts "before the ECO:"
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
+report_check_types -max_slew -max_capacitance -violators
 
 # Pins of every net, to find the nets that the repair touches
 proc net_pins {block} {
@@ -65,6 +68,12 @@ if {$::env(ECO_STEP) eq "clock"} {
   clock_eco_leaves $slow_clock_nets
 }
 
+# Slew and load only, with ECO_SLEW_MARGIN percent of the limit to spare, since the router lengthens the nets
+# that it routes again
+if {$::env(ECO_STEP) eq "slew"} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+}
+
 # Repair
 if {$::env(ECO_STEP) eq "timing"} {
   # The clock nets over the slew, by splitting, sizing and moving only (clock_eco_routed.tcl), ahead of the repair
@@ -98,6 +107,11 @@ if {$::env(ECO_STEP) eq "timing"} {
   }
   utl::info FLW 951 "eco: $added delay cells in front of hold endpoints"
 }
+
+puts "after the repair, before legalization and routing:"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
 
 # Legalization of the new, resized and moved cells only. A resized cell left locked would overlap its
 # neighbours (seen on run 024: seven overlaps, DPL-0033).
