@@ -34,8 +34,63 @@ Run 036: the top (55c8843)
 figures equal run 034's: 977,851 um of global-route wire with no overflow; the stage's design repair found
 1,099 slew violations and inserted 1,590 buffers, its hold repair 189 buffers (``RSZ-0064`` again); the slew step
 at the detailed route's start read the same 320.5 ps before and 216.7 ps after, with 34 buffers, and setup
-+16.6 ps and hold +10.7 ps by the estimate. ``make top-route TOP_ROUTE_THREADS=12`` started at 02:13; its first
-pass ended with the same 20,827 violations in 25 min 43 s (run 034: 64 minutes with 14 threads).
++16.6 ps and hold +10.7 ps by the estimate.
+
+``make top-route TOP_ROUTE_THREADS=12`` (02:13 to 04:16) converged in the same seven passes as run 034 (20,827,
+2,572, 1,506, 44, 1, 1, 0) to the same 879,743 um of wire, in 2 h 01 min against run 034's 4 h 18 min with 14
+threads; the first pass took 25 min 43 s (run 034: 64 minutes), with only 3 threads of side runs beside it.
+``make top-finish`` took 5 minutes, ``make top-handoff`` 4 more.
+
+``signoff run signoff/shortwing_pxa.toml --record`` with every check but ``drc`` (``--only``, 8 jobs, 22
+minutes), with the pending list as it stood (rows for ``lvs``, ``macros``, ``slack`` and ``electrical`` from
+run 032):
+
+.. code-block:: text
+
+   OPEN  electrical   26 of 31 items passed, 415 s
+           fail slew/func/SS: 1 pins over; worst u_grant_merge/port_data[89]$_DFF_P_/D 0.3303 ns (at most 0.32) [open: ...]
+   FAIL  slack        105 of 106 items passed, 427 s
+           fail pending/*: nothing fails under the pending row shortwing_pxa:slack: remove the row
+   FAIL  lvs          7 of 8 items passed, 484 s
+           fail pending/*: nothing fails under the pending row shortwing_pxa:lvs: remove the row
+   FAIL  macros       11 of 12 items passed, 574 s
+           fail pending/*: nothing fails under the pending row shortwing_pxa:macros: remove the row
+   PASS  clocks       55 of 55 items passed, 1221 s
+   figures: ... synth_cells=36214 die_area_um2=95487 core_area_um2=94157 cell_area_um2=7906.9 wire_length_um=8.7974e+05 power_mw=65.399 period_ns=1 setup_slack_ns=0.003525 hold_slack_ns=0.006648 ...
+   SIGNOFF FAIL shortwing_pxa (not signed off): 24 passed; failed: macros, lvs, slack; open: electrical; not applicable: antenna, record; not run: frozen, drc, rebuilt, faults
+
+So the top built from synthesis on the slice's own views passes ``lvs`` and ``macros``, and ``slack`` in every
+mode: setup +3.5 ps at SS, on the path that the estimate had named (+16.6 ps), from lane 3's queue head through
+the request crossbar into ``g_lane[3].u_queue/g_prefetch[2].u_slot_gate/u_icg/ENA``; hold +6.6 ps at FF, from
+``u_grant_merge/g_fifo[3].g_die[1].entry_mark[2]`` to ``u_grant_merge/gnt_credit[29]``. Every other check passed,
+``routing``, ``equiv``, ``rtl``, ``gatesim``, ``crossings``, ``power`` (65.4 mW) and ``ir`` among them. What is left
+is one pin over the slew limit: ``u_grant_merge/port_data[89]$_DFF_P_/D`` at 330.3 ps at SS, the only load of a
+XNOR2x2 100 um away (36.1 fF of wire), whose estimate before the route had been under the step's 192 ps.
+
+The project's own checks on it (``make own-checks``, ``make final-checks``, ``make top-scan-sim``):
+
+.. code-block:: text
+
+   PASS reset_xcheck rtl
+   PASS reset_xcheck netlist
+   PASS slvt_share: 17.9% of 266989 cells are SLVT (at most 32%)
+   clock_skew slow (routed): 28781 registers, core_clk arrives from 475.6 ps (g_lane[3].u_queue/g_prefetch[0].request_q[13]$_DFF_P_/CLK) to 581.4 ps (u_slice0/req_valid_q[1]$_SDFF_PN0_/CLK), spread 105.7 ps
+   FAIL clock_skew slow (routed): spread 105.7 ps is over 100 ps
+   PASS clock_skew fast (routed)
+   PASS flat_timing func slow (routed)
+   ... (every mode at both corners passes)
+   PASS ir_drop VDD: 11.73 mV (1.68%) at u_slice2, limit 21.0 mV
+   PASS ir_drop VSS: 12.03 mV (1.72%) at u_slice2, limit 21.0 mV
+   PASS idle_power typical (routed): idle is 12.7% of the workload's standard-cell power, limit 15%
+   PASS mbist_netlist
+
+Flat timing, which had missed hold by 1.1 ps on run 032, passes in every mode (hold +6.6 ps at FF). The skew
+across the hierarchy misses at SS: the top's registers span 475.6 to 563.1 ps and the slices' 556.3 to 581.4 ps.
+All 135 registers under 482 ps (the spread's 100 ps below the latest slice register) are lane 3's prefetch slots
+(``g_lane[3].u_queue/g_prefetch[0..2]``, ``request_q`` and ``slice_q``, behind their slot gates), which the clock
+balance after the tree had put with every other register at 563.0 to 592.9 ps by its estimate. Why its estimate
+for these gates is about 90 ps late is still to be found; run 032's top read 76.2 ps. The scan shift simulation
+passes through all 32 chains.
 
 The ECO's standing markers
 --------------------------
@@ -80,3 +135,42 @@ rule on standing wires, not faults in the layout.
 ``flow/top/eco.tcl`` now sets the rule aside on every net whose wires stand, for the route only, and puts it
 back afterwards, so the database keeps it; nets that the ECO routes again keep theirs. Run 030's 2,074 markers
 look like the same kind, but they were not read by net, so that is not yet shown on the top.
+
+Run 037: the slew step on run 036 (7cc5368)
+-------------------------------------------
+
+Run 036 meets setup and hold, so the ECO's timing step, which repairs hold to its 15 ps margin against the
+extracted layout, would put in far more than the one pin needs. ``flow/top/eco.tcl`` has a third step for this
+case (``ECO_STEP=slew``, ``make top-eco-slew``): ``repair_design`` alone against sign-off's parasitics, with
+``ECO_SLEW_MARGIN`` percent to spare, then the ECO's legalization of the changed cells only and its route of the
+changed nets, with the non-default rules set aside as above. From run 036's final database, with sign-off's
+SPEF and a margin of 20%:
+
+.. code-block:: text
+
+   u_grant_merge/port_data[89]$_DFF_P_/D  320.00  330.27  -10.27 (VIOLATED)
+   [INFO RSZ-0034] Found 50 slew violations.
+   [INFO RSZ-0038] Inserted 37 buffers in 50 nets.
+   [INFO FLW-0952] eco: 37 new, resized or moved cells to legalize
+   [INFO FLW-0950] eco: 74 nets with changed pins and 0 nets over changed cells to route again
+   [INFO FLW-0954] eco: non-default rule set aside on 762 nets whose wires stand
+
+The router converged in four passes (1,884, 87, 11, 0), about 40 minutes with 10 threads, and the standing
+clock wires gave no marker. The ECO's own session read hold at -6.4 ps where sign-off reads +6.6 ps: it loads
+both corners at once and finds no parasitics for the tree's cloned gate nets (``STA-1650``, the names with a
+``/`` noted in the README), so its hold figure is not sign-off's; the slew step does not act on hold.
+
+``signoff run ... -D top_results=.../eco_slew --record`` (8 jobs): ``slack`` passes in every mode (setup +3.6 ps
+at SS, hold +6.5 ps at FF), and ``port_data[89]`` is mended, but ``electrical`` finds two pins over the limit on
+one of the step's own nets:
+
+.. code-block:: text
+
+   FAIL  electrical   26 of 31 items passed, 600 s
+           fail slew/func/SS: 2 pins over; worst u_request_xbar/_5108_/A 0.3445 ns (at most 0.32), u_csr/_3451_/A 0.3404 ns (at most 0.32)
+
+Both pins are the loads of ``net20798``, behind ``wire20799`` (a BUFx2 that the step put on ``watermark[11]``).
+The step sized it by the placement estimate of a net that was not yet routed, and the routed net came out at
+least 1.34 times slower (344.5 ps against at most 256 ps by the estimate). A second round (run 038) starts from
+run 037's database against the parasitics that sign-off extracted from it, with 30% to spare, so that a new net
+that comes out 1.34 times slower stays at about 300 ps.

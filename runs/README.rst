@@ -360,3 +360,36 @@ Each run has a short record beside this file.
      - router 0; deck not run
      - 
      - ``024-top-rebuild-slew-repair``
+   * - 035
+     - 55c8843 (flow inputs of run 033)
+     - slice
+     - built again from synthesis on a new machine (34 minutes with 12 threads), routed in the same eight passes as run 033, views, hand-off; ``signoff`` ends in ``SIGNOFF PASS`` with every figure equal to run 033's
+     - +41.5 (extracted)
+     - 0
+     - +15.9 (FF, extracted)
+     - 0
+     - 0
+     - 3,269
+     - ``025-rebuild-new-machine-eco-ndr``
+   * - 036
+     - 55c8843 (flow inputs of run 034)
+     - top
+     - built again from synthesis on run 035's slice: global route equal to run 034's, routed in the same seven passes (2 h 01 min with 12 threads), finished, hand-off; ``signoff`` without drc: lvs, macros and slack pass; 1 pin over the slew limit (330.3 ps); own checks pass but skew (105.7 ps at SS)
+     - +3.5 (extracted)
+     - 0
+     - +6.6 (FF, extracted)
+     - 0
+     - router 0; DRC deck stopped after 70 of 199 windows, to give run 037 the cores
+     - 7,907
+     - ``025-rebuild-new-machine-eco-ndr``
+   * - 037
+     - 7cc5368 (``make top-eco-slew``, margin 20)
+     - top (ECO on run 036)
+     - slew step against sign-off's parasitics: 50 nets, 37 buffers, 74 nets routed again (1,884, 87, 11, 0 in four passes); ``signoff``: port_data[89] mended, but 2 pins over on the new buffer's net (344.5 ps)
+     - +3.6 (extracted)
+     - 0
+     - +6.5 (FF, extracted)
+     - 0
+     - router 0
+     - 
+     - ``025-rebuild-new-machine-eco-ndr``

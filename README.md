@@ -5,11 +5,11 @@ Raster is spread over the dies, so the quads for one screen tile can come from a
 It is one top level, `shortwing_pxa`, with the link ports, eight 256x64 SRAMs for the pending queues, the crossbar, the grant merge and control and test, around eight copies of one hardened partition, the ordering slice `pxa_slice`.
 It targets ASAP7 at 1.0 GHz.
 
-**The design is not signed off.** The RTL now gates the slices' and lanes' data registers for idle power (8b923fa, a7e96ac; `runs/022`). On that RTL the slice is signed off: run 033 (f241ce2, `runs/023`), whose detailed route starts by splitting the scan-enable tree's nets of more than 16 loads by place, ends a whole `signoff` run in `SIGNOFF PASS` (setup +41.5 ps at SS, hold +15.9 ps at FF). The top on that RTL has no judged layout that matches the slice. Run 032's top (148cbc1) was routed to 0 violations and judged by `signoff` with every check but `drc`: setup is met everywhere (+57.8 ps at SS), `clocks` passes, and the own checks pass for idle power (13.4% against 15%), skew (76.2 ps at SS), IR drop, SLVT share and MBIST. But it holds the slice master of an earlier slice abstract (66.938 x 83.173 um, against the slice's 66.768 x 82.96 um), so `lvs` and `macros` fail on it and none of its figures is a sign-off; it also missed by 1.1 ps of hold at FF, 3.6 ps of shift hold at SS and 4 pins of slew (worst 347.3 ps). Run 034 builds the top again from synthesis on run 033's slice (cf74122, `runs/024`), with 15 ps of hold margin and design repair run once more on the global route's last estimate ahead of the detailed route: it reached global route with no overflow (setup +16.6 ps at SS and hold +10.7 ps at FF by the estimate, worst estimated slew 216.7 ps), then routed to 0 violations in seven passes (4 h 18 min with 14 threads) and finished to GDS; `signoff` and the own checks have not yet read it. The last fully consistent top is run 029, on the RTL before the gating (`runs/021`): every check but setup (-20.5 ps on 7 outputs), input hold (-13.9 ps) and slew passed there, LVS and the DRC deck included.
+**The design is not signed off.** The RTL gates the slices' and lanes' data registers for idle power (8b923fa, a7e96ac; `runs/022`). On that RTL the slice is signed off: run 033 (f241ce2, `runs/023`) ends a whole `signoff` run in `SIGNOFF PASS` (setup +41.5 ps at SS, hold +15.9 ps at FF), and run 035, built again from the checkout on a new machine (55c8843, `runs/025`), repeats it with every figure the same. The top, built from synthesis on the slice's own views (run 036, 55c8843), routed to 0 violations and judged by `signoff` with every check but `drc`, passes `lvs`, `macros` and `slack` in all five modes (setup +3.5 ps at SS, hold +6.6 ps at FF) and every other check that ran, but for one pin over the slew limit (330.3 ps against 320 ps). Its own checks pass for flat timing, IR drop, idle power (12.7% against 15%), SLVT share, MBIST and the scan shift, and miss the skew across the hierarchy at SS (105.7 ps against 100 ps). The slew step of the ECO (run 037, 7cc5368) mended that pin and left two over the limit on a net of its own (344.5 ps); a second round (run 038) is in `runs/025`. The top's DRC deck has not yet run to its end on this layout.
 
 The RTL is frozen at d159627 (see the specification, "RTL freeze"): from there on, an RTL change needs a reason from a report, a review finding or a failing test. Two changes have been made since, each with its reason: the grant merge's clock gate split per slice (84c3414), and clock gating for idle power (8b923fa, a7e96ac), for the idle power check's 34.4% on run 029. The second changes both levels, so run 029's layouts no longer match the RTL; the slice has been built again on it and signed off (run 033, `runs/023`), and the top has been routed on it (run 032), on a stale slice master (see "Closed and open").
 
-![Top level routed to convergence, run 032 on the clock-gated RTL: the spine between the slice rows, the north band with the lanes' logic between their SRAMs, and no router violation left; this layout holds the slices as an earlier slice abstract, 0.17 by 0.21 um larger than run 033's, so its LVS fails (see "Closed and open"); the picture is the routing view that the flow's final report writes (`make top-finish`, `final_routing.webp.png`), copied unchanged](doc/images/top_routed.png)
+![Top level routed to convergence, run 036 on the clock-gated RTL and the slice's own views: the spine between the slice rows, the north band with the lanes' logic between their SRAMs, and no router violation left; the picture is the routing view that the flow's final report writes (`make top-finish`, `final_routing.webp.png`), copied unchanged](doc/images/top_routed.png)
 
 ## Targets and results
 
@@ -30,17 +30,17 @@ SS is the slow corner (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Slice outline | 58% utilization, aspect at most 1.3 | 57.7%, 66.9 x 83.2 um, 1.24 | `runs/004` (a09dfed) |
 | Block outline | aspect at most 1.5, channels at most 10 um | 307.96 x 311.31 um, 1.011; channels 9.86 um; spine 70.20 um, north band 60.21 um | `scripts/check_floorplan.py` on run 024's floorplan (e16c3ff) |
 | Top placed timing (trial goal) | WNS no worse than -50 ps at SS | +58.4 ps, TNS 0 (run 014, with the flow's setup repair run in memory); run 009 read -170.9 ps before that repair and +1.9 ps after | `make top-timing` (`runs/009`, `runs/013`) |
-| Core clock 1.0 GHz, slice | setup and hold met in every mode, SS and FF, extracted | with the clock gating and the scan-enable split, run 033: setup +41.5 ps (SS), hold +15.9 ps (FF), worst slew 283.2 ps (TT) against 320 ps, and a whole `signoff` run ends in `SIGNOFF PASS`. Runs 031 and 032 on the same RTL had missed only `electrical` (16 and 22 scan-enable pins over 320 ps, worst 360 ps at FF). Before the gating, run 029: +1.3 and +14.4 ps, `SIGNOFF PASS` | `signoff run signoff/pxa_slice.toml --record` on run 033 (f241ce2, `runs/023`), runs 031 (a7e96ac) and 032 (66d2a1f, `runs/022`) and run 029 (3d63203, `runs/020`) |
+| Core clock 1.0 GHz, slice | setup and hold met in every mode, SS and FF, extracted | with the clock gating and the scan-enable split, run 033: setup +41.5 ps (SS), hold +15.9 ps (FF), worst slew 283.2 ps (TT) against 320 ps, and a whole `signoff` run ends in `SIGNOFF PASS`; run 035, built again from the checkout on a new machine, gives the same figures and the same verdict. Before the gating, run 029: +1.3 and +14.4 ps, `SIGNOFF PASS` | `signoff run signoff/pxa_slice.toml --record` on run 033 (f241ce2, `runs/023`), run 035 (55c8843, `runs/025`) and run 029 (3d63203, `runs/020`) |
 | Slice clock skew and slew | skew within the hierarchy's 100 ps, slew at most 60 ps | 25.0 ps skew, 24.7 ps slew, 250 ps latency | `runs/008` |
-| Core clock 1.0 GHz, top | setup and hold met in every mode, SS and FF, extracted | run 032 on the clock-gated RTL, whose slices are an earlier abstract (so not a sign-off): setup +57.8 ps (SS) in every mode; hold -1.1 ps at FF on one grant-merge scan input, -3.6 ps at SS in shift from `scan_in[19]`. Flat timing of both levels on it: setup +31.7 ps at SS, hold -1.1 ps at FF in func, capture, mbist and tap: **missed**. Run 029, before the gating: setup -20.5 ps on 7 output ports, hold -13.9 ps on 216 input paths | `signoff --only` (all but `drc`) on run 032 at 56434e5 (`runs/023`); `make flat-timing` on run 032 and run 033's slice; `runs/021` |
-| Core skew across the hierarchy | at most 100 ps | run 032's top with run 033's slices: 76.2 ps (SS) and 64.2 ps (FF), extracted; run 029: 77.7 and 65.6 ps | `make clock-skew` on run 032 (`runs/023`) and run 029 (`runs/020`) |
-| SLVT share | at most 32% of cells | 17.8% of 264,224 cells over run 032's top and run 033's slices; run 029: 22.6% slice, 12.5% top, 20.7% overall | `make slvt-share` on runs 032 and 029 |
-| Scan chains | 32, longest within 3% of mean | 32 chains of 900 and 901 flops with 34 lockup latches (top segments ahead of the slices' 4 x 604-605); all 32 shift through run 029's final netlists (1,029 shift cycles, 0 failing), and the broken case fails on exactly its two chains | `make top-scan-sim` on run 029 (and runs 024, 025), `make top-scan-broken` on run 024 |
+| Core clock 1.0 GHz, top | setup and hold met in every mode, SS and FF, extracted | run 036 on the clock-gated RTL and the slice's own views: setup +3.5 ps (SS) and hold +6.6 ps (FF), met in all five modes; after the slew step (run 037) +3.6 and +6.5 ps. Flat timing of both levels on run 036: met in every mode at both corners (hold +6.6 ps at FF) | `signoff --only` (all but `drc`) on run 036 at 55c8843 and `signoff` on run 037 at 7cc5368 (`runs/025`); `make flat-timing` on run 036 |
+| Core skew across the hierarchy | at most 100 ps | run 036's top with run 035's slices: 105.7 ps (SS), **missed**, and 70.7 ps (FF); the 135 registers under 482 ps are lane 3's prefetch slots. Run 032: 76.2 and 64.2 ps; run 029: 77.7 and 65.6 ps | `make clock-skew` on run 036 (`runs/025`), run 032 (`runs/023`) and run 029 (`runs/020`) |
+| SLVT share | at most 32% of cells | 17.9% of 266,989 cells over run 036's top and run 035's slices; run 029: 22.6% slice, 12.5% top, 20.7% overall | `make slvt-share` on runs 036 and 029 |
+| Scan chains | 32, longest within 3% of mean | 32 chains of 900 and 901 flops with 34 lockup latches (top segments ahead of the slices' 4 x 604-605); all 32 shift through run 036's final netlists (1,029 shift cycles, 0 failing), as through run 029's, and the broken case fails on exactly its two chains | `make top-scan-sim` on run 036 (and runs 029, 024, 025), `make top-scan-broken` on run 024 |
 | Four-state reset | no control output unknown after reset | none unknown, on the RTL and on the synthesized netlists | `make reset-xcheck` on run 024's netlists |
-| Static IR drop | 3% per rail at 1.25 x virus load, top plus slice | run 032's top with run 033's slices: VDD 11.77 mV (1.68%), VSS 12.00 mV (1.71%) at u_slice2; run 029: 1.68% and 1.72% | `make ir-drop` on runs 032 and 029; `signoff` `ir` passes on run 032 |
-| Idle standard-cell power | at most 15% of the workload's | with the clock gating, on run 032's routed top and run 033's slices: 13.4% (10.59 of 79.24 mW, typical), passes; the top's clock tree draws 4.60 mW of it. Run 029, before the gating: 34.4% | `make idle-power` on run 032 (`runs/023`) and run 029 (`runs/021`) |
-| MBIST through the TAP on the netlist | passes | passes on run 032's final top netlist with run 033's slices (STATUS 0xa0: done, no fail flag), as on runs 024, 025 and 029 | `make mbist-netlist` on run 032 |
-| DRC, LVS, antennas | clean | slice: 0 in judged rules, LVS clean, no antenna violation; top (run 029): the router ends with 0 violations, `signoff` `routing` and `lvs` pass, and `drc` passes: no marker in its judged rules on the 199 of 992 windows that sign-off draws (122,802 markers lie in 18 rules that sign-off leaves unjudged, as stock blocks break them too); the kit has no antenna rules (`antenna` N/A); top (run 032): `routing` passes, `lvs` fails, since the layout's slice master is an earlier abstract, and `drc` was not run | `runs/008`; `signoff` on run 029 (`runs/021`; `drc` alone, 2 jobs, 2 h 35 min); `signoff --only` on run 032 (`runs/023`) |
+| Static IR drop | 3% per rail at 1.25 x virus load, top plus slice | run 036's top with run 035's slices: VDD 11.73 mV (1.68%), VSS 12.03 mV (1.72%) at u_slice2; run 029: 1.68% and 1.72% | `make ir-drop` on runs 036 and 029; `signoff` `ir` passes on run 036 |
+| Idle standard-cell power | at most 15% of the workload's | with the clock gating, on run 036's routed top and run 035's slices: 12.7% (10.34 of 81.31 mW, typical), passes; the top's clock tree draws 4.45 mW of it. Run 032: 13.4%; run 029, before the gating: 34.4% | `make idle-power` on run 036 (`runs/025`), run 032 (`runs/023`) and run 029 (`runs/021`) |
+| MBIST through the TAP on the netlist | passes | passes on run 036's final top netlist with run 035's slices, as on runs 024, 025, 029 and 032 | `make mbist-netlist` on run 036 |
+| DRC, LVS, antennas | clean | slice: 0 in judged rules, LVS clean, no antenna violation (runs 008, 033, 035); top (run 029): the router ends with 0 violations, `signoff` `routing` and `lvs` pass, and `drc` passes: no marker in its judged rules on the 199 of 992 windows that sign-off draws (122,802 markers lie in 18 rules that sign-off leaves unjudged, as stock blocks break them too); the kit has no antenna rules (`antenna` N/A); top (runs 036 and 037): `routing`, `lvs` and `macros` pass, and the DRC deck has not yet run to its end | `runs/008`, `runs/025`; `signoff` on run 029 (`runs/021`; `drc` alone, 2 jobs, 2 h 35 min); `signoff` on runs 036 and 037 (`runs/025`) |
 
 ## Closed and open
 
@@ -50,10 +50,10 @@ Closed at this commit:
 * Murphi models of the link protocol and the slice pipeline, both on the RTL's takeover-hold rule (`make model`, about 7 minutes on one core), each shown to catch its fault variants.
 * The whole RTL at full size, frozen at d159627, with two changes since for a report's reason. The clock gating for idle power (8b923fa, a7e96ac; specification, "Clock gating"): the slices' request fields clocked with their valid pins, their watermarks, grant fields, issued counts and record of grants away on the queue clock, the lanes' port data with the valid pin and the egress data with the pick; bench, coverage and mutants pass on it. And the grant merge gates each slice's FIFO control on that slice's terms beside its FIFOs, and its pick state on any ready head (84c3414), which removed the merge gate's setup miss (-60.1 ps in run 018). The merge registers each FIFO's readiness a cycle ahead and reads the egress data in a cycle of its own (uncontended latency 9 of 10 cycles).
 * The self-checking testbench with its reference model: twelve runs pass on the RTL and on both levels' netlists; mutants and coverage pass their bars at both levels and run in CI.
-* Idle power with the clock gating: 13.4% of the workload's standard-cell power (10.59 of 79.24 mW, typical) on run 032's routed top and run 033's slices, against 15% (`make idle-power`, `runs/023`); run 029 before the gating read 34.4%. The top's layout is to be rebuilt (below), and the check runs again on it.
-* The slice on the clock gating, signed off (run 033 at f241ce2, `runs/023`): a whole `signoff` run ends in `SIGNOFF PASS`, setup +41.5 ps at SS, hold +15.9 ps at FF, 4.99 mW. Runs 031 and 032 had missed only `electrical`, on one scan-enable net of 60 to 63 loads whose routed wire took its far pins to 360 ps at FF while the flow's estimate saw none; the detailed route now starts by cutting every scan-enable net of more than 16 loads into groups by place, each behind its own buffer (`flow/slice/scan_enable_split.tcl`; 5 nets, 14 buffers), and the tree's worst pin reads 151.6 ps at FF.
+* Idle power with the clock gating: 12.7% of the workload's standard-cell power (10.34 of 81.31 mW, typical) on run 036's routed top and run 035's slices, against 15% (`make idle-power`, `runs/025`); run 032 read 13.4% and run 029, before the gating, 34.4%.
+* The slice on the clock gating, signed off (run 033 at f241ce2, `runs/023`; again as run 035 at 55c8843 on a new machine, `runs/025`, with every figure the same): a whole `signoff` run ends in `SIGNOFF PASS`, setup +41.5 ps at SS, hold +15.9 ps at FF, 4.99 mW. Runs 031 and 032 had missed only `electrical`, on one scan-enable net of 60 to 63 loads whose routed wire took its far pins to 360 ps at FF while the flow's estimate saw none; the detailed route now starts by cutting every scan-enable net of more than 16 loads into groups by place, each behind its own buffer (`flow/slice/scan_enable_split.tcl`; 5 nets, 14 buffers), and the tree's worst pin reads 151.6 ps at FF.
 * The slice before the clock gating: routed, finished and streamed, its views written one corner per session (`make slice-abstract`), its hand-off folder built by `make slice-handoff`, and a whole `signoff` run ending in `SIGNOFF PASS` (runs 008, 018 and 029).
-* Both levels build from a clean checkout to GDS with their hand-off folders (`make slice-handoff`, then `make top-dp top-cts top-grt top-route top-finish top-handoff`): run 018 took 3 hours 10 minutes on 15 cores, slice first (`runs/015`); run 024's top took about 1 hour from placement to global route with 4 threads per stage, and run 025's converged route 3 hours 23 minutes with 12 (`runs/016`, `runs/017`). Run 025's hand-off folder holds its GDS, LEF, Liberty at SS, TT and FF (one corner per session), netlist, SPEF, SDC and scan description.
+* Both levels build from a clean checkout to GDS with their hand-off folders (`make slice-handoff`, then `make top-dp top-cts top-grt top-route top-finish top-handoff`): run 018 took 3 hours 10 minutes on 15 cores, slice first (`runs/015`); run 024's top took about 1 hour from placement to global route with 4 threads per stage, and run 025's converged route 3 hours 23 minutes with 12 (`runs/016`, `runs/017`). Run 025's hand-off folder holds its GDS, LEF, Liberty at SS, TT and FF (one corner per session), netlist, SPEF, SDC and scan description. On a new machine with an empty build folder, runs 035 and 036 took both levels from the checkout to their hand-off folders in 3 h 31 min with 12 threads (slice 34 minutes, top to global route 45, detailed route 2 h 01 min, finish and hand-off 9), and came out equal to runs 033 and 034 (`runs/025`).
 * The top's floorplan for routability (e16c3ff): spine 70 um and north band 60 um, placement density 0.35, tree buffers BUFx4 and BUFx8, the egress port registers beside their pins. Judged at global route over five runs from one synthesis, it took the spine's densest bin from 76% to 53% and the router's first pass from 24,523 violations in 96 minutes to 19,869 in 45 (`runs/016`).
 * The top's detailed route converges (run 025, `runs/017`): from run 024's global route the router reached 0 violations in eight passes and 3 hours 23 minutes with 12 threads (19,869, 2,527, 1,293, 37, 7, 6, 6, 0), 794,399 um of wire; the flow now routes to convergence by default. Run 029's rebuild converged too, in nine passes and 4 hours 15 minutes with 15 threads (22,501 to 0), 909,938 um of wire (`runs/020`).
 * `signoff` on the routed top in all five modes (run 029 at ad043d8, `runs/021`; every check but `bench`, `coverage` and `mutants`, which ran on the same RTL at 84c3414, with the DRC deck in a run of its own): `routing`, `lvs`, `drc`, `equiv`, `rtl`, `gatesim` (every bench run on the final netlist), `structure`, `crossings`, `placement`, `grid`, `macros`, `power` (76.4 mW), `ir`, `parasitics`, `corners`, `sdc`, `constrained` and `exceptions` pass. Run 025 had passed the same set (`runs/017`).
@@ -65,9 +65,9 @@ Closed at this commit:
 
 Open:
 
-* The top on the clock gating must be built again from synthesis on run 033's slice. Run 032's top (148cbc1) was routed to 0 violations in seven passes and 4 h 24 min with 12 threads and judged by `signoff` without `drc` (`runs/023`): `clocks`, setup (+57.8 ps at SS), `routing`, `equiv`, `rtl`, `gatesim`, `power` (64.1 mW), `ir` and the rest pass, but `lvs` and `macros` fail, because its slices are the master of an earlier slice abstract (66.938 x 83.173 um; the slice is 66.768 x 82.96 um) that its synthesis database read; it had been rebuilt from placement only. `top.mk` now rebuilds the top from synthesis when the slice's abstract changes (627615b). The DRC deck has not been run on it. Run 034 is that rebuild (`runs/024`): synthesis to global route in 1 h 15 min with 12 threads, no overflow; routed to 0 violations in seven passes (4 h 18 min with 14 threads, 879,743 um) and finished to GDS; its hand-off, `signoff` (with `drc`) and own checks are still to run.
-* Top hold and slew, extracted, on run 032: hold -1.1 ps at FF on one grant-merge scan input (every mode) and -3.6 ps at SS in shift from `scan_in[19]`, where the global route's estimate read +10.0 ps (the top's hold margin is now 15 ps, 627615b); 4 pins over 320 ps at SS (worst `u_request_xbar/_3732_/A`, 347.3 ps) on two spine-to-north nets of about 100 um that placement's repair drove with a BUFx2 and a BUFx3, where the global route's own estimate already read 286.6 ps after the stage's timing repair, which keeps no slew margin. The detailed route now starts with the flow's design repair once more on that estimate (`flow/top/slew_repair.tcl`, cf74122): on run 034 it found one pin at 320.5 ps and 130 nets over the margin, inserted 34 buffers and left the worst estimated slew at 216.7 ps; it is still to be read on an extracted layout. Flat timing on run 032 with run 033's slices misses the same 1.1 ps of hold at FF.
-* The routed ECO against these (run 030, `make top-eco` from the flow's final database, `runs/021`): its timing step now mends the clock nets itself and reads sign-off's parasitics before the constraints; on run 029 it put in 625 hold buffers, resized 17 cells for the outputs' setup (+0.2 ps in its own view), split 4 leaves, sized up 6 and moved the SRAM gate. Its first route, legalized without the flow's one-site padding, kept 2,074 M1 spacing markers through two passes (4,351 then 3,402 violations, 1 h 19 min each) and was stopped; the second, with the padding, ended its first pass with 4,893 and the same 2,074 on M1, a layer that carries no routing, so their cause is not the ECO's placement; the router's own check on the unchanged final database finds none on M1 (and 589 small markers on M2 to M6 that sign-off's `routing` and `drc` do not report), so one of the ECO's other steps makes them, still to be found. It was stopped there, so the ECO has no routed result and the top's figures above are run 029's. Runs 026 and 027 (`runs/018`) had tried the ECO's older clock step on run 025 and stopped in routing.
+* The top on the clock gating, built from synthesis on the slice's own views (run 036 at 55c8843, `runs/025`; the same layout as run 034, whose judging the last machine's end cut off): global route in 45 minutes, detailed route in seven passes and 2 h 01 min with 12 threads. `signoff` without `drc`: `lvs`, `macros` and `slack` pass in every mode (setup +3.5 ps at SS on lane 3's prefetch slot gate, hold +6.6 ps at FF), and every other check that ran but `electrical`: one pin over the slew limit, `u_grant_merge/port_data[89]` D at 330.3 ps at SS, the only load of a gate 100 um away. The slew step of the ECO (run 037, `make top-eco-slew`) mended it, and its own new buffer on `watermark[11]` left two loads at 344.5 ps, as the placement estimate it sized by was at least 1.34 times short of the routed net; the second round (run 038, 30% to spare) and the DRC deck's whole run on the final layout are recorded in `runs/025`.
+* The core skew across the hierarchy misses at SS on run 036: 105.7 ps against 100 ps (70.7 ps at FF passes). All 135 registers under 482 ps are lane 3's prefetch slots, behind their slot gates, which the clock balance after the tree had estimated with every other register at 563.0 to 592.9 ps; why its estimate for them is about 90 ps late is still to be found (run 032 read 76.2 ps).
+* The routed ECO's route: run 030's (`runs/021`) kept 2,074 spacing markers on M1 through every pass and was stopped. On the slice, the ECO's routing steps with no edit at all leave 52 such markers on the clock roots' standing wires, which carry a non-default rule, and none with the rule set aside for the route (`make slice-eco-probe`, `runs/025`); `flow/top/eco.tcl` now sets it aside on every net whose wires stand and puts it back afterwards, and run 037's route on the top converged in four passes. That run 030's markers were of this kind is likely but was not shown on its database. The timing step's hold repair against run 029 had put in 625 hold buffers; it has not been run again.
 * The ECO's read of sign-off's SPEF finds 268 lines in each corner's file, on the tree builder's cloned clock gates (`clone_1_u_grant_merge/...`) and their nets, naming unknown nets and instances (STA-1648, STA-1650), since their names hold a `/` that the database reader takes as a hierarchy divider, so the ECO times those nets without parasitics; sign-off's own timing log on run 029 (func, SS) has no such warning.
 * Weaknesses of the clock balance, found by reasoning and by run 016's reports: its buffers (1,443 in run 024) sit below the taps, on branches that two registers do not share, so the 5% derates cost the paths between groups more than on a tree of common trunks; they toggle every cycle, so they add to the idle power; and the targets come from one wire estimate (above).
 * The slice's fast-corner hold margin was thin (+2.8 ps) and flat timing on run 025 read -1.6 ps on slice scan inputs; the slice now keeps 20 ps of hold margin, and run 029's slice signs off with +14.4 ps of hold at FF, but its setup margin fell to +1.3 ps at SS on an input port's path (`req_first[0]`); with the clock gating the slice reads +42.6 and +39.4 ps (runs 031 and 032). Flat timing on run 029 first read -135.8 ps on the half-cycle path from the top's `scan_lockup_7` into `u_slice0`'s scan input, a path the at-speed constraints declare false; the flat read had dropped that exception, which named hierarchical pins as endpoints, with a warning the check passed over. The exception now names them as through points in the flat read, the check fails on such a warning, and the path is excepted in both reads (`runs/021`).
