@@ -171,13 +171,14 @@ top-eco:
 # the first one's database (TOP_ECO_SLEW_BASE) into a variant of its own (TOP_ECO_SLEW_VARIANT), against the
 # parasitics that sign-off extracted from the first.
 ECO_SLEW_MARGIN ?= 20
+ECO_SLEW_DONT_USE ?= BUFx2_ASAP7_75t_*
 TOP_ECO_SLEW_BASE ?= $(TOP_RESULTS)/6_final.odb
 TOP_ECO_SLEW_VARIANT ?= eco_slew
 
 top-eco-slew: $(TOP_ECO_SLEW_BASE)
 	$(TOP_ECO_CHECK)
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_SLEW_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl \
-		RUN_LOG_NAME_STEM=6_eco_slew ECO_STEP=slew ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+		RUN_LOG_NAME_STEM=6_eco_slew ECO_STEP=slew ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SLEW_DONT_USE='$(ECO_SLEW_DONT_USE)' \
 		ECO_BASE_ODB=$(abspath $(TOP_ECO_SLEW_BASE)) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_SLEW_VARIANT) do-6_report do-gds
 

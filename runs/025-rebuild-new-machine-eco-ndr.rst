@@ -174,3 +174,59 @@ The step sized it by the placement estimate of a net that was not yet routed, an
 least 1.34 times slower (344.5 ps against at most 256 ps by the estimate). A second round (run 038) starts from
 run 037's database against the parasitics that sign-off extracted from it, with 30% to spare, so that a new net
 that comes out 1.34 times slower stays at about 300 ps.
+
+The same sign-off run went on to its end, with the DRC deck (8 jobs in all, beside run 038's ECO; 49 minutes):
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 1625 s
+   PASS  drc          3 of 3 items passed, 2936 s
+           note: the deck ran on 199 of the die's 992 windows; --seed draws others
+           note: 121964 markers lie in 19 rules that stock blocks break too, and are not judged
+   figures: ... cell_area_um2=7909.6 wire_length_um=8.7971e+05 power_mw=65.391 period_ns=1 setup_slack_ns=0.003582 hold_slack_ns=0.006549 ...
+   SIGNOFF FAIL shortwing_pxa (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+So on run 037 every check passes but ``electrical``, the DRC deck and ``routing`` included: the ECO's route left
+no marker in the judged rules. (The pending row for ``electrical`` was written while the run went on, so the run
+reports the miss as failed, not open.)
+
+Run 038: the slew step's second round (7cc5368)
+-----------------------------------------------
+
+``make top-eco-slew TOP_ECO_SLEW_BASE=.../eco_slew/6_final.odb TOP_ECO_SLEW_VARIANT=eco_slew2
+ECO_SLEW_MARGIN=30 ECO_SPEF_DIR=<run 037's sign-off parasitics>``:
+
+.. code-block:: text
+
+   u_request_xbar/_5108_/A               320.00  344.46  -24.46 (VIOLATED)
+   u_csr/_3451_/A                        320.00  340.37  -20.37 (VIOLATED)
+   [INFO RSZ-0034] Found 179 slew violations.
+   [INFO RSZ-0036] Found 1 capacitance violations.
+   [INFO RSZ-0039] Resized 5 instances.
+   [INFO RSZ-0038] Inserted 78 buffers in 177 nets.
+   [INFO FLW-0952] eco: 83 new, resized or moved cells to legalize
+   [INFO FLW-0950] eco: 156 nets with changed pins and 0 nets over changed cells to route again
+
+The router converged in four passes (4,959, 72, 32, 0), 33 minutes with 10 threads beside run 037's sign-off.
+
+``signoff run ... -D top_results=.../eco_slew2 --record`` (10 jobs) with every check; the pending row for
+``electrical`` was in place:
+
+.. code-block:: text
+
+   OPEN  electrical   26 of 31 items passed, 392 s
+           fail slew/func/SS: 1 pins over; worst u_request_xbar/_3810_/A 0.3258 ns (at most 0.32) [open: ...]
+   PASS  slack        105 of 105 items passed, 402 s
+   PASS  lvs          7 of 7 items passed, 594 s
+   PASS  routing      6 of 6 items passed, 1000 s
+
+Setup is +8.0 ps at SS and hold +7.1 ps at FF, in every mode. The two pins of run 037 are mended, and one more
+is over by 5.8 ps: ``u_request_xbar/_3810_/A``, an INVx4 at the end of a chain of two of the step's own
+BUFx2_ASAP7_75t_L (``wire20795`` from run 037, ``wire20850`` from this round). At FF and TT the worst slew is
+260.1 and 277.9 ps. Both rounds thus left their only misses behind the step's own weakest buffers, sized on
+the estimate of a net not yet routed. The step now keeps BUFx2 out of its repair (``ECO_SLEW_DONT_USE``), and a
+third round (run 039) starts from run 038 against run 038's own extracted parasitics, with 30% to spare.
+
+The own checks on run 038 (``make clock-skew flat-timing`` with ``TOP_RESULTS`` on the variant): flat timing
+passes in every mode at both corners, and the skew across the hierarchy reads 106.0 ps at SS (475.5 to 581.4
+ps), the same lane 3 prefetch registers as on run 036.

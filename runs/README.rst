@@ -393,3 +393,14 @@ Each run has a short record beside this file.
      - router 0
      - 
      - ``025-rebuild-new-machine-eco-ndr``
+   * - 038
+     - 7cc5368 (``make top-eco-slew``, second round, margin 30)
+     - top (ECO on run 037)
+     - slew step against run 037's parasitics: 179 slew violations, 78 buffers, 5 resized, 156 nets routed again (4,959, 72, 32, 0); ``signoff``: run 037's pins mended, 1 pin over (325.8 ps) behind two of the step's own BUFx2
+     - +8.0 (extracted)
+     - 0
+     - +7.1 (FF, extracted)
+     - 0
+     - router 0
+     - 
+     - ``025-rebuild-new-machine-eco-ndr``

@@ -70,7 +70,13 @@ if {$::env(ECO_STEP) eq "clock"} {
 
 # Slew and load only, with ECO_SLEW_MARGIN percent of the limit to spare, since the router lengthens the nets
 # that it routes again
+# Its buffers on long wires are sized by the placement estimate of a net that is not yet routed. Runs 037 and 038
+# each left pins over the limit on a net behind one of their own BUFx2_ASAP7_75t_L (wire20799: 344.5 ps; wire20850:
+# 325.8 ps), so the weakest buffers are kept out of the step (ECO_SLEW_DONT_USE, record 025).
 if {$::env(ECO_STEP) eq "slew"} {
+  if {[info exists ::env(ECO_SLEW_DONT_USE)] && $::env(ECO_SLEW_DONT_USE) ne ""} {
+    set_dont_use $::env(ECO_SLEW_DONT_USE)
+  }
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 }
 
