@@ -230,3 +230,17 @@ third round (run 039) starts from run 038 against run 038's own extracted parasi
 The own checks on run 038 (``make clock-skew flat-timing`` with ``TOP_RESULTS`` on the variant): flat timing
 passes in every mode at both corners, and the skew across the hierarchy reads 106.0 ps at SS (475.5 to 581.4
 ps), the same lane 3 prefetch registers as on run 036.
+
+Run 038's sign-off went on to its end, with the DRC deck (43 minutes in all, beside run 039's ECO):
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 1000 s
+   PASS  clocks       55 of 55 items passed, 1123 s
+   PASS  mutants      2 of 2 items passed, 2239 s
+   PASS  drc          3 of 3 items passed, 2594 s
+           note: 121957 markers lie in 19 rules that stock blocks break too, and are not judged
+   figures: ... cell_area_um2=7915.6 wire_length_um=8.7992e+05 power_mw=65.387 period_ns=1 setup_slack_ns=0.007994 hold_slack_ns=0.007128 ...
+   SIGNOFF OPEN shortwing_pxa (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Run 038 is the best judged top so far: every check passes but the one slew pin on its pending row.

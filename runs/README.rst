@@ -385,22 +385,22 @@ Each run has a short record beside this file.
    * - 037
      - 7cc5368 (``make top-eco-slew``, margin 20)
      - top (ECO on run 036)
-     - slew step against sign-off's parasitics: 50 nets, 37 buffers, 74 nets routed again (1,884, 87, 11, 0 in four passes); ``signoff``: port_data[89] mended, but 2 pins over on the new buffer's net (344.5 ps)
+     - slew step against sign-off's parasitics: 50 nets, 37 buffers, 74 nets routed again (1,884, 87, 11, 0 in four passes); whole ``signoff``: 28 passed (DRC included), electrical failed: port_data[89] mended, but 2 pins over on the new buffer's net (344.5 ps)
      - +3.6 (extracted)
      - 0
      - +6.5 (FF, extracted)
      - 0
-     - router 0
-     - 
+     - 0 (router and deck)
+     - 7,910
      - ``025-rebuild-new-machine-eco-ndr``
    * - 038
      - 7cc5368 (``make top-eco-slew``, second round, margin 30)
      - top (ECO on run 037)
-     - slew step against run 037's parasitics: 179 slew violations, 78 buffers, 5 resized, 156 nets routed again (4,959, 72, 32, 0); ``signoff``: run 037's pins mended, 1 pin over (325.8 ps) behind two of the step's own BUFx2
+     - slew step against run 037's parasitics: 179 slew violations, 78 buffers, 5 resized, 156 nets routed again (4,959, 72, 32, 0); whole ``signoff``: ``SIGNOFF OPEN``, 28 passed (DRC included), open: electrical, 1 pin over (325.8 ps) behind two of the step's own BUFx2
      - +8.0 (extracted)
      - 0
      - +7.1 (FF, extracted)
      - 0
-     - router 0
-     - 
+     - 0 (router and deck)
+     - 7,916
      - ``025-rebuild-new-machine-eco-ndr``

@@ -5,7 +5,7 @@ Raster is spread over the dies, so the quads for one screen tile can come from a
 It is one top level, `shortwing_pxa`, with the link ports, eight 256x64 SRAMs for the pending queues, the crossbar, the grant merge and control and test, around eight copies of one hardened partition, the ordering slice `pxa_slice`.
 It targets ASAP7 at 1.0 GHz.
 
-**The design is not signed off.** The RTL gates the slices' and lanes' data registers for idle power (8b923fa, a7e96ac; `runs/022`). On that RTL the slice is signed off: run 033 (f241ce2, `runs/023`) ends a whole `signoff` run in `SIGNOFF PASS` (setup +41.5 ps at SS, hold +15.9 ps at FF), and run 035, built again from the checkout on a new machine (55c8843, `runs/025`), repeats it with every figure the same. The top, built from synthesis on the slice's own views (run 036, 55c8843), routed to 0 violations and judged by `signoff` with every check but `drc`, passes `lvs`, `macros` and `slack` in all five modes (setup +3.5 ps at SS, hold +6.6 ps at FF) and every other check that ran, but for one pin over the slew limit (330.3 ps against 320 ps). Its own checks pass for flat timing, IR drop, idle power (12.7% against 15%), SLVT share, MBIST and the scan shift, and miss the skew across the hierarchy at SS (105.7 ps against 100 ps). The ECO's slew step (`make top-eco-slew`, 7cc5368) mends such pins against sign-off's own parasitics: on its first round (run 037) a whole `signoff` run, the DRC deck included, passes every check but `electrical`, where its own new buffer left two pins at 344.5 ps; its second round (run 038: setup +8.0 ps, hold +7.1 ps) leaves one pin at 325.8 ps, again behind the step's own weakest buffers, which it now keeps out; a third round (run 039) is in `runs/025`.
+**The design is not signed off.** The RTL gates the slices' and lanes' data registers for idle power (8b923fa, a7e96ac; `runs/022`). On that RTL the slice is signed off: run 033 (f241ce2, `runs/023`) ends a whole `signoff` run in `SIGNOFF PASS` (setup +41.5 ps at SS, hold +15.9 ps at FF), and run 035, built again from the checkout on a new machine (55c8843, `runs/025`), repeats it with every figure the same. The top, built from synthesis on the slice's own views (run 036, 55c8843), routed to 0 violations and judged by `signoff` with every check but `drc`, passes `lvs`, `macros` and `slack` in all five modes (setup +3.5 ps at SS, hold +6.6 ps at FF) and every other check that ran, but for one pin over the slew limit (330.3 ps against 320 ps). Its own checks pass for flat timing, IR drop, idle power (12.7% against 15%), SLVT share, MBIST and the scan shift, and miss the skew across the hierarchy at SS (105.7 ps against 100 ps). The ECO's slew step (`make top-eco-slew`, 7cc5368) mends such pins against sign-off's own parasitics: on its first round (run 037) a whole `signoff` run, the DRC deck included, passes every check but `electrical`, where its own new buffer left two pins at 344.5 ps; its second round (run 038: setup +8.0 ps, hold +7.1 ps) ends a whole `signoff` run in `SIGNOFF OPEN`, 28 checks passed, DRC included, with one pin at 325.8 ps on the pending list, again behind the step's own weakest buffers, which it now keeps out; a third round (run 039) is in `runs/025`.
 
 The RTL is frozen at d159627 (see the specification, "RTL freeze"): from there on, an RTL change needs a reason from a report, a review finding or a failing test. Two changes have been made since, each with its reason: the grant merge's clock gate split per slice (84c3414), and clock gating for idle power (8b923fa, a7e96ac), for the idle power check's 34.4% on run 029. The second changes both levels, so run 029's layouts no longer match the RTL; the slice has been built again on it and signed off (run 033, `runs/023`), and the top has been routed on it (run 032), on a stale slice master (see "Closed and open").
 
@@ -40,7 +40,7 @@ SS is the slow corner (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Static IR drop | 3% per rail at 1.25 x virus load, top plus slice | run 036's top with run 035's slices: VDD 11.73 mV (1.68%), VSS 12.03 mV (1.72%) at u_slice2; run 029: 1.68% and 1.72% | `make ir-drop` on runs 036 and 029; `signoff` `ir` passes on run 036 |
 | Idle standard-cell power | at most 15% of the workload's | with the clock gating, on run 036's routed top and run 035's slices: 12.7% (10.34 of 81.31 mW, typical), passes; the top's clock tree draws 4.45 mW of it. Run 032: 13.4%; run 029, before the gating: 34.4% | `make idle-power` on run 036 (`runs/025`), run 032 (`runs/023`) and run 029 (`runs/021`) |
 | MBIST through the TAP on the netlist | passes | passes on run 036's final top netlist with run 035's slices, as on runs 024, 025, 029 and 032 | `make mbist-netlist` on run 036 |
-| DRC, LVS, antennas | clean | slice: 0 in judged rules, LVS clean, no antenna violation (runs 008, 033, 035); top (run 029): the router ends with 0 violations, `signoff` `routing` and `lvs` pass, and `drc` passes: no marker in its judged rules on the 199 of 992 windows that sign-off draws (122,802 markers lie in 18 rules that sign-off leaves unjudged, as stock blocks break them too); the kit has no antenna rules (`antenna` N/A); top (run 037, the ECO's first round on run 036): `routing`, `lvs`, `macros` and `drc` pass, no marker in the judged rules on the 199 windows (121,964 in 19 unjudged rules) | `runs/008`, `runs/025`; `signoff` on run 029 (`runs/021`; `drc` alone, 2 jobs, 2 h 35 min); `signoff` on runs 036, 037 and 038 (`runs/025`) |
+| DRC, LVS, antennas | clean | slice: 0 in judged rules, LVS clean, no antenna violation (runs 008, 033, 035); top (run 029): the router ends with 0 violations, `signoff` `routing` and `lvs` pass, and `drc` passes: no marker in its judged rules on the 199 of 992 windows that sign-off draws (122,802 markers lie in 18 rules that sign-off leaves unjudged, as stock blocks break them too); the kit has no antenna rules (`antenna` N/A); top (runs 037 and 038, the ECO's rounds on run 036): `routing`, `lvs`, `macros` and `drc` pass, no marker in the judged rules on the 199 windows (121,957 in 19 unjudged rules on run 038) | `runs/008`, `runs/025`; `signoff` on run 029 (`runs/021`; `drc` alone, 2 jobs, 2 h 35 min); `signoff` on runs 036, 037 and 038 (`runs/025`) |
 
 ## Closed and open
 
