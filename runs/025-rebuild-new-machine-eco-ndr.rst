@@ -244,3 +244,37 @@ Run 038's sign-off went on to its end, with the DRC deck (43 minutes in all, bes
    SIGNOFF OPEN shortwing_pxa (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 Run 038 is the best judged top so far: every check passes but the one slew pin on its pending row.
+
+Run 039: the slew step's third round, without BUFx2 (fecf861)
+--------------------------------------------------------------
+
+``make top-eco-slew TOP_ECO_SLEW_BASE=.../eco_slew2/6_final.odb TOP_ECO_SLEW_VARIANT=eco_slew3
+ECO_SLEW_MARGIN=30 ECO_SPEF_DIR=<run 038's sign-off parasitics>``, with BUFx2 kept out of the repair:
+
+.. code-block:: text
+
+   u_request_xbar/_3810_/A               320.00  325.80   -5.80 (VIOLATED)
+   [INFO RSZ-0034] Found 127 slew violations.
+   [INFO RSZ-0039] Resized 4 instances.
+   [INFO RSZ-0038] Inserted 36 buffers in 125 nets.
+   [INFO FLW-0952] eco: 40 new, resized or moved cells to legalize
+   [INFO FLW-0950] eco: 76 nets with changed pins and 0 nets over changed cells to route again
+
+The router converged in four passes (2,332, 27, 10, 0). ``signoff run ... -D top_results=.../eco_slew3 --only``
+with every layout and timing check but ``drc`` (14 jobs, 10 minutes), with the pending row for ``electrical``
+still in place:
+
+.. code-block:: text
+
+   FAIL  electrical   31 of 32 items passed, 262 s
+           fail pending/*: nothing fails under the pending row shortwing_pxa:electrical: remove the row
+   PASS  slack        105 of 105 items passed, 264 s
+   PASS  lvs          7 of 7 items passed, 372 s
+   PASS  routing      6 of 6 items passed, 557 s
+   figures: ... cell_area_um2=7918.8 wire_length_um=8.7994e+05 power_mw=65.392 period_ns=1 setup_slack_ns=0.007902 hold_slack_ns=0.007132 ...
+
+No pin is over the slew limit at any corner any more: the worst is ``u_request_xbar/_3810_/A`` at 299.0 ps at SS,
+252.9 ps at FF and 261.1 ps at TT. Setup is +7.9 ps at SS and hold +7.1 ps at FF. (``goals`` reported an error in
+this run because its ``--only`` list left out ``bench``, whose figures the goals read; that is the run's
+selection, not a miss.) The pending row for ``electrical`` is removed, and a whole ``signoff`` run on run 039
+was started.
