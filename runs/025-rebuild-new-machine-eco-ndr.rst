@@ -278,3 +278,23 @@ No pin is over the slew limit at any corner any more: the worst is ``u_request_x
 this run because its ``--only`` list left out ``bench``, whose figures the goals read; that is the run's
 selection, not a miss.) The pending row for ``electrical`` is removed, and a whole ``signoff`` run on run 039
 was started.
+
+The whole run on run 039 (``signoff run signoff/shortwing_pxa.toml --record -D top_results=.../eco_slew3``, 14
+jobs, 29 minutes), with only the own check ``clock_skew`` on the pending list:
+
+.. code-block:: text
+
+   PASS  electrical   31 of 31 items passed, 469 s
+   PASS  slack        105 of 105 items passed, 486 s
+   PASS  lvs          7 of 7 items passed, 774 s
+   PASS  routing      6 of 6 items passed, 920 s
+   PASS  mutants      2 of 2 items passed, 1326 s
+   PASS  drc          3 of 3 items passed, 1716 s
+   figures: ... cell_area_um2=7918.8 wire_length_um=8.7994e+05 power_mw=65.392 period_ns=1 setup_slack_ns=0.007902 hold_slack_ns=0.007132 ...
+   SIGNOFF PASS shortwing_pxa: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top is signed off by ``signoff`` on run 039 (fecf861), with the slice signed off on run 035. The project's
+own checks were not run on run 039 for lack of time: flat timing, skew, IR drop, idle power, MBIST and the scan
+shift were last read on run 036 (and flat timing and skew on run 038), and the skew across the hierarchy misses
+there (105.7 and 106.0 ps at SS against 100 ps), so the design as a whole is not closed. The hand-off folder
+(``make top-handoff TOP_HANDOFF_VARIANT=eco_slew3``) has not been written from run 039 yet.

@@ -407,11 +407,11 @@ Each run has a short record beside this file.
    * - 039
      - fecf861 (``make top-eco-slew``, third round, margin 30, no BUFx2)
      - top (ECO on run 038)
-     - slew step against run 038's parasitics: 127 slew violations, 36 buffers, 4 resized, 76 nets routed again (2,332, 27, 10, 0); ``signoff`` with every layout and timing check but drc: no pin over the slew limit (worst 299.0 ps at SS), slack, lvs, routing, electrical pass
+     - slew step against run 038's parasitics: 127 slew violations, 36 buffers, 4 resized, 76 nets routed again (2,332, 27, 10, 0); whole ``signoff``: ``SIGNOFF PASS``, 29 passed, DRC included; no pin over the slew limit (worst 299.0 ps at SS)
      - +7.9 (extracted)
      - 0
      - +7.1 (FF, extracted)
      - 0
-     - router 0; deck in the whole run
+     - 0 (router and deck)
      - 7,919
      - ``025-rebuild-new-machine-eco-ndr``
