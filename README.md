@@ -5,7 +5,7 @@ Raster is spread over the dies, so the quads for one screen tile can come from a
 It is one top level, `shortwing_pxa`, with the link ports, eight 256x64 SRAMs for the pending queues, the crossbar, the grant merge and control and test, around eight copies of one hardened partition, the ordering slice `pxa_slice`.
 It targets ASAP7 at 1.0 GHz.
 
-**The design is not signed off.** The RTL gates the slices' and lanes' data registers for idle power (8b923fa, a7e96ac; `runs/022`). On that RTL the slice is signed off: run 033 (f241ce2, `runs/023`) ends a whole `signoff` run in `SIGNOFF PASS` (setup +41.5 ps at SS, hold +15.9 ps at FF), and run 035, built again from the checkout on a new machine (55c8843, `runs/025`), repeats it with every figure the same. The top, built from synthesis on the slice's own views (run 036, 55c8843), routed to 0 violations and judged by `signoff` with every check but `drc`, passes `lvs`, `macros` and `slack` in all five modes (setup +3.5 ps at SS, hold +6.6 ps at FF) and every other check that ran, but for one pin over the slew limit (330.3 ps against 320 ps). Its own checks pass for flat timing, IR drop, idle power (12.7% against 15%), SLVT share, MBIST and the scan shift, and miss the skew across the hierarchy at SS (105.7 ps against 100 ps). The ECO's slew step (`make top-eco-slew`, 7cc5368) mends such pins against sign-off's own parasitics: on its first round (run 037) a whole `signoff` run, the DRC deck included, passes every check but `electrical`, where its own new buffer left two pins at 344.5 ps; its second round (run 038: setup +8.0 ps, hold +7.1 ps) ends a whole `signoff` run in `SIGNOFF OPEN`, 28 checks passed, DRC included, with one pin at 325.8 ps on the pending list, again behind the step's own weakest buffers; its third round, which keeps them out (run 039, fecf861), leaves no pin over the limit (worst 299.0 ps at SS), with setup +7.9 ps and hold +7.1 ps, by a `signoff` run of every layout and timing check but `drc`. A whole `signoff` run on run 039 then ends in **`SIGNOFF PASS`** (29 checks, DRC included; `runs/025`). The design is still not closed: the project's own checks were last run on run 036 and 038, where the skew across the hierarchy misses (106.0 ps at SS against 100 ps), and they have not been run on run 039.
+**Both levels end `signoff` in `SIGNOFF PASS`; the design is not closed.** The RTL gates the slices' and lanes' data registers for idle power (8b923fa, a7e96ac; `runs/022`). On that RTL the slice is signed off: run 033 (f241ce2, `runs/023`) ends a whole `signoff` run in `SIGNOFF PASS` (setup +41.5 ps at SS, hold +15.9 ps at FF), and run 035, built again from the checkout on a new machine (55c8843, `runs/025`), repeats it with every figure the same. The top, built from synthesis on the slice's own views (run 036, 55c8843), routed to 0 violations and judged by `signoff` with every check but `drc`, passes `lvs`, `macros` and `slack` in all five modes (setup +3.5 ps at SS, hold +6.6 ps at FF) and every other check that ran, but for one pin over the slew limit (330.3 ps against 320 ps). Its own checks pass for flat timing, IR drop, idle power (12.7% against 15%), SLVT share, MBIST and the scan shift, and miss the skew across the hierarchy at SS (105.7 ps against 100 ps). The ECO's slew step (`make top-eco-slew`, 7cc5368) mends such pins against sign-off's own parasitics: on its first round (run 037) a whole `signoff` run, the DRC deck included, passes every check but `electrical`, where its own new buffer left two pins at 344.5 ps; its second round (run 038: setup +8.0 ps, hold +7.1 ps) ends a whole `signoff` run in `SIGNOFF OPEN`, 28 checks passed, DRC included, with one pin at 325.8 ps on the pending list, again behind the step's own weakest buffers; its third round, which keeps them out (run 039, fecf861), leaves no pin over the limit (worst 299.0 ps at SS), with setup +7.9 ps and hold +7.1 ps, by a `signoff` run of every layout and timing check but `drc`. A whole `signoff` run on run 039 then ends in **`SIGNOFF PASS`** (29 checks, DRC included; `runs/025`). The design is still not closed: the project's own checks were last run on run 036 and 038, where the skew across the hierarchy misses (106.0 ps at SS against 100 ps), and they have not been run on run 039.
 
 The RTL is frozen at d159627 (see the specification, "RTL freeze"): from there on, an RTL change needs a reason from a report, a review finding or a failing test. Two changes have been made since, each with its reason: the grant merge's clock gate split per slice (84c3414), and clock gating for idle power (8b923fa, a7e96ac), for the idle power check's 34.4% on run 029. The second changes both levels, so run 029's layouts no longer match the RTL; the slice has been built again on it and signed off (run 033, `runs/023`), and the top has been routed on it (run 032), on a stale slice master (see "Closed and open").
 
