@@ -298,3 +298,9 @@ own checks were not run on run 039 for lack of time: flat timing, skew, IR drop,
 shift were last read on run 036 (and flat timing and skew on run 038), and the skew across the hierarchy misses
 there (105.7 and 106.0 ps at SS against 100 ps), so the design as a whole is not closed. The hand-off folder
 (``make top-handoff TOP_HANDOFF_VARIANT=eco_slew3``) has not been written from run 039 yet.
+
+After the sign-off, ``make clock-skew flat-timing`` with ``TOP_RESULTS`` on run 039: flat timing passes in every
+mode at both corners, and the skew across the hierarchy reads 106.1 ps at SS (475.3 to 581.4 ps, the same lane 3
+prefetch registers), a miss, and passes at FF. ``make top-handoff TOP_HANDOFF_VARIANT=eco_slew3`` then wrote the
+hand-off folder from run 039 (GDS, LEF, Liberty at SS, TT and FF one corner per session, netlist, SPEF, SDC and
+scan description). IR drop, idle power, MBIST and the scan shift were not run on run 039.

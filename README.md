@@ -5,7 +5,7 @@ Raster is spread over the dies, so the quads for one screen tile can come from a
 It is one top level, `shortwing_pxa`, with the link ports, eight 256x64 SRAMs for the pending queues, the crossbar, the grant merge and control and test, around eight copies of one hardened partition, the ordering slice `pxa_slice`.
 It targets ASAP7 at 1.0 GHz.
 
-**Both levels end `signoff` in `SIGNOFF PASS`; the design is not closed.** The RTL gates the slices' and lanes' data registers for idle power (8b923fa, a7e96ac; `runs/022`). On that RTL the slice is signed off: run 033 (f241ce2, `runs/023`) ends a whole `signoff` run in `SIGNOFF PASS` (setup +41.5 ps at SS, hold +15.9 ps at FF), and run 035, built again from the checkout on a new machine (55c8843, `runs/025`), repeats it with every figure the same. The top, built from synthesis on the slice's own views (run 036, 55c8843), routed to 0 violations and judged by `signoff` with every check but `drc`, passes `lvs`, `macros` and `slack` in all five modes (setup +3.5 ps at SS, hold +6.6 ps at FF) and every other check that ran, but for one pin over the slew limit (330.3 ps against 320 ps). Its own checks pass for flat timing, IR drop, idle power (12.7% against 15%), SLVT share, MBIST and the scan shift, and miss the skew across the hierarchy at SS (105.7 ps against 100 ps). The ECO's slew step (`make top-eco-slew`, 7cc5368) mends such pins against sign-off's own parasitics: on its first round (run 037) a whole `signoff` run, the DRC deck included, passes every check but `electrical`, where its own new buffer left two pins at 344.5 ps; its second round (run 038: setup +8.0 ps, hold +7.1 ps) ends a whole `signoff` run in `SIGNOFF OPEN`, 28 checks passed, DRC included, with one pin at 325.8 ps on the pending list, again behind the step's own weakest buffers; its third round, which keeps them out (run 039, fecf861), leaves no pin over the limit (worst 299.0 ps at SS), with setup +7.9 ps and hold +7.1 ps, by a `signoff` run of every layout and timing check but `drc`. A whole `signoff` run on run 039 then ends in **`SIGNOFF PASS`** (29 checks, DRC included; `runs/025`). The design is still not closed: the project's own checks were last run on run 036 and 038, where the skew across the hierarchy misses (106.0 ps at SS against 100 ps), and they have not been run on run 039.
+**Both levels end `signoff` in `SIGNOFF PASS`; the design is not closed.** The RTL gates the slices' and lanes' data registers for idle power (8b923fa, a7e96ac; `runs/022`). On that RTL the slice is signed off: run 033 (f241ce2, `runs/023`) ends a whole `signoff` run in `SIGNOFF PASS` (setup +41.5 ps at SS, hold +15.9 ps at FF), and run 035, built again from the checkout on a new machine (55c8843, `runs/025`), repeats it with every figure the same. The top, built from synthesis on the slice's own views (run 036, 55c8843), routed to 0 violations and judged by `signoff` with every check but `drc`, passes `lvs`, `macros` and `slack` in all five modes (setup +3.5 ps at SS, hold +6.6 ps at FF) and every other check that ran, but for one pin over the slew limit (330.3 ps against 320 ps). Its own checks pass for flat timing, IR drop, idle power (12.7% against 15%), SLVT share, MBIST and the scan shift, and miss the skew across the hierarchy at SS (105.7 ps against 100 ps). The ECO's slew step (`make top-eco-slew`, 7cc5368) mends such pins against sign-off's own parasitics: on its first round (run 037) a whole `signoff` run, the DRC deck included, passes every check but `electrical`, where its own new buffer left two pins at 344.5 ps; its second round (run 038: setup +8.0 ps, hold +7.1 ps) ends a whole `signoff` run in `SIGNOFF OPEN`, 28 checks passed, DRC included, with one pin at 325.8 ps on the pending list, again behind the step's own weakest buffers; its third round, which keeps them out (run 039, fecf861), leaves no pin over the limit (worst 299.0 ps at SS), with setup +7.9 ps and hold +7.1 ps, by a `signoff` run of every layout and timing check but `drc`. A whole `signoff` run on run 039 then ends in **`SIGNOFF PASS`** (29 checks, DRC included; `runs/025`). The design is still not closed: the skew across the hierarchy misses on run 039 (106.1 ps at SS against 100 ps), where flat timing passes, and IR drop, idle power, MBIST and the scan shift were last run on run 036.
 
 The RTL is frozen at d159627 (see the specification, "RTL freeze"): from there on, an RTL change needs a reason from a report, a review finding or a failing test. Two changes have been made since, each with its reason: the grant merge's clock gate split per slice (84c3414), and clock gating for idle power (8b923fa, a7e96ac), for the idle power check's 34.4% on run 029. The second changes both levels, so run 029's layouts no longer match the RTL; the slice has been built again on it and signed off (run 033, `runs/023`), and the top has been routed on it (run 032), on a stale slice master (see "Closed and open").
 
@@ -65,7 +65,7 @@ Closed at this commit:
 
 Open:
 
-* The top on the clock gating, built from synthesis on the slice's own views (run 036 at 55c8843, `runs/025`; the same layout as run 034, whose judging the last machine's end cut off): global route in 45 minutes, detailed route in seven passes and 2 h 01 min with 12 threads. `signoff` without `drc`: `lvs`, `macros` and `slack` pass in every mode (setup +3.5 ps at SS on lane 3's prefetch slot gate, hold +6.6 ps at FF), and every other check that ran but `electrical`: one pin over the slew limit, `u_grant_merge/port_data[89]` D at 330.3 ps at SS, the only load of a gate 100 um away. The ECO's slew step (`make top-eco-slew`) mends such pins against sign-off's parasitics: run 037 mended it and left two pins at 344.5 ps behind its own BUFx2 on `watermark[11]`, sized on the placement estimate of a net not yet routed, and otherwise passes a whole `signoff` run, the DRC deck and `routing` included; run 038 (30% to spare) left one at 325.8 ps behind two of its BUFx2 and ends a whole run in `SIGNOFF OPEN`; run 039, with BUFx2 kept out, leaves none (worst 299.0 ps) and ends a whole `signoff` run in `SIGNOFF PASS` (`runs/025`). Still open on it: the own checks (not yet run on run 039) and the hand-off folder from its database (`make top-handoff TOP_HANDOFF_VARIANT=eco_slew3`).
+* The top on the clock gating, built from synthesis on the slice's own views (run 036 at 55c8843, `runs/025`; the same layout as run 034, whose judging the last machine's end cut off): global route in 45 minutes, detailed route in seven passes and 2 h 01 min with 12 threads. `signoff` without `drc`: `lvs`, `macros` and `slack` pass in every mode (setup +3.5 ps at SS on lane 3's prefetch slot gate, hold +6.6 ps at FF), and every other check that ran but `electrical`: one pin over the slew limit, `u_grant_merge/port_data[89]` D at 330.3 ps at SS, the only load of a gate 100 um away. The ECO's slew step (`make top-eco-slew`) mends such pins against sign-off's parasitics: run 037 mended it and left two pins at 344.5 ps behind its own BUFx2 on `watermark[11]`, sized on the placement estimate of a net not yet routed, and otherwise passes a whole `signoff` run, the DRC deck and `routing` included; run 038 (30% to spare) left one at 325.8 ps behind two of its BUFx2 and ends a whole run in `SIGNOFF OPEN`; run 039, with BUFx2 kept out, leaves none (worst 299.0 ps) and ends a whole `signoff` run in `SIGNOFF PASS` (`runs/025`). On it, flat timing passes in every mode and the skew across the hierarchy misses (106.1 ps at SS), and `make top-handoff TOP_HANDOFF_VARIANT=eco_slew3` writes its hand-off folder; IR drop, idle power, MBIST and the scan shift have not been run on it (they pass on run 036).
 * The core skew across the hierarchy misses at SS on run 036: 105.7 ps against 100 ps (70.7 ps at FF passes). All 135 registers under 482 ps are lane 3's prefetch slots, behind their slot gates, which the clock balance after the tree had estimated with every other register at 563.0 to 592.9 ps; why its estimate for them is about 90 ps late is still to be found (run 032 read 76.2 ps).
 * The routed ECO's route: run 030's (`runs/021`) kept 2,074 spacing markers on M1 through every pass and was stopped. On the slice, the ECO's routing steps with no edit at all leave 52 such markers on the clock roots' standing wires, which carry a non-default rule, and none with the rule set aside for the route (`make slice-eco-probe`, `runs/025`); `flow/top/eco.tcl` now sets it aside on every net whose wires stand and puts it back afterwards, and run 037's route on the top converged in four passes. That run 030's markers were of this kind is likely but was not shown on its database. The timing step's hold repair against run 029 had put in 625 hold buffers; it has not been run again.
 * The ECO's read of sign-off's SPEF finds 268 lines in each corner's file, on the tree builder's cloned clock gates (`clone_1_u_grant_merge/...`) and their nets, naming unknown nets and instances (STA-1648, STA-1650), since their names hold a `/` that the database reader takes as a hierarchy divider, so the ECO times those nets without parasitics; sign-off's own timing log on run 029 (func, SS) has no such warning.
@@ -75,7 +75,7 @@ Open:
 * Two mutants survive within the bars: a term of the slice's clock-gate enable (`credit_away`), which with the returning credit also in the enable changes no register that a port can see, and the reset term of a lane's queue gate, which changes power only.
 * Top synthesis gives 36,332 standard cells against the planned 16,000 (spine registers and 128 grant FIFO entries); `signoff`'s size check passes it.
 
-**Signed off by `signoff`, not closed.** `pxa_slice` (run 035) and `shortwing_pxa` (run 039, the ECO's third slew round) each end a whole `signoff` run in `SIGNOFF PASS`; the own check of skew across the hierarchy misses (106.0 ps at SS on run 038) and is on `signoff/pending`, and the own checks have not yet read run 039.
+**Signed off by `signoff`, not closed.** `pxa_slice` (run 035) and `shortwing_pxa` (run 039, the ECO's third slew round) each end a whole `signoff` run in `SIGNOFF PASS`; the own check of skew across the hierarchy misses (106.1 ps at SS on run 039) and is on `signoff/pending`; IR drop, idle power, MBIST and the scan shift have not yet read run 039.
 
 ## Layout of the repository
 
