@@ -6,7 +6,8 @@
 module pxa_reg_port (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
-  input  logic        core_rst_n,
+  // The core's reset as the core's reset synchronizer gives it (core_clk)
+  input  logic        core_reset_n,
 
   // Register port pins
   input  logic        reg_req,
@@ -38,13 +39,17 @@ module pxa_reg_port (
     .q   (done)
   );
 
-  // A done that left the core just before a core reset is still in the
-  // synchronizer. Core reset clears core_ready at once, so no ack rises during
-  // that reset.
-  pxa_reset_sync u_core_ready_sync (
-    .clk       (reg_clk),
-    .rst_in_n  (core_rst_n),
-    .rst_out_n (core_ready)
+  // The core's reset reaches this domain through a plain two-flop
+  // synchronizer, so that core_ready changes only on a reg_clk edge, its fall
+  // included, and the flops whose load it enables all see one value. It is low
+  // from the third rising edge of reg_clk after core_rst_n falls, so no ack
+  // rises from the fourth edge on while the core is in reset. A done still in
+  // its synchronizer before then is that of an access the core has done, whose
+  // read data the core holds through the reset.
+  pxa_sync u_core_ready_sync (
+    .clk (reg_clk),
+    .d   (core_reset_n),
+    .q   (core_ready)
   );
 
   // A new access waits until the core has dropped done from the previous one,

@@ -1,8 +1,8 @@
 // IEEE 1149.1 TAP with IDCODE, BYPASS and the two MBIST data registers.
 // Every flop is reset directly by trst_n, so a parked TCK with trst_n low still
 // clears the MBIST start bit. The data registers share one shift register that
-// is shifted at the length of the current instruction, and tdo changes on the
-// falling edge of TCK.
+// is shifted at the length of the current instruction. The instruction, the
+// MBIST start bit and tdo change on the falling edge of TCK.
 module pxa_tap (
   input  logic       tck,
   input  logic       trst_n,
@@ -93,18 +93,28 @@ module pxa_tap (
   end
 
   // Instruction register
+  // The shift stage captures and shifts on the rising edge of TCK. The
+  // instruction is latched on the falling edge in Update-IR, and set to IDCODE
+  // on the falling edge in Test-Logic-Reset, as IEEE 1149.1 specifies.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction_shift <= INSTRUCTION_IDCODE;
-      instruction <= INSTRUCTION_IDCODE;
     end else begin
       case (state)
-        TEST_LOGIC_RESET: instruction <= INSTRUCTION_IDCODE;
         CAPTURE_IR: instruction_shift <= INSTRUCTION_IDCODE;
         SHIFT_IR: instruction_shift <= {tdi, instruction_shift[3:1]};
-        UPDATE_IR: instruction <= instruction_shift;
         default: ;
       endcase
+    end
+  end
+
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      instruction <= INSTRUCTION_IDCODE;
+    end else if (state == TEST_LOGIC_RESET) begin
+      instruction <= INSTRUCTION_IDCODE;
+    end else if (state == UPDATE_IR) begin
+      instruction <= instruction_shift;
     end
   end
 
@@ -130,7 +140,10 @@ module pxa_tap (
   end
 
   // MBIST start bit
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The parallel output of MBIST_CTRL, latched on the falling edge of TCK in
+  // Update-DR and cleared on the falling edge in Test-Logic-Reset, as IEEE
+  // 1149.1 specifies, so the bit rises while the TAP is still out of reset.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mbist_start <= 1'b0;
     end else if (state == TEST_LOGIC_RESET) begin

@@ -438,7 +438,7 @@ module shortwing_pxa
   pxa_reg_port u_reg_port (
     .reg_clk        (reg_clk),
     .reg_rst_n      (reg_reset_n),
-    .core_rst_n     (core_rst_n),
+    .core_reset_n   (core_reset_n),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),

@@ -73,8 +73,21 @@ reason = "reg_addr is a byte address and the interface ignores its bits 1:0"
 # Resets
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "reg_rst_n"]
-reason = "asserted asynchronously and released through a two-flop reset synchronizer in its own domain"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync/*"]
+reason = "asserted asynchronously and released through the two-flop reset synchronizer of core_clk, which alone it reaches"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset_sync/*"]
+reason = "asserted asynchronously and released through the two-flop reset synchronizer of reg_clk, which alone it reaches"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync/rst_out_n*"]
+to = ["u_reg_port/u_core_ready_sync/*"]
+reason = "the core's synchronized reset into the register port through a two-flop synchronizer, so its fall reaches the port's handshake flops on a reg_clk edge"
 
 [[crossing]]
 scheme = "other"
