@@ -90,7 +90,8 @@ slice-finish: $(SLICE_LOGS)/6_report.log $(SLICE_RESULTS)/6_final.gds
 
 # Views for the top
 # Every Liberty view is written in a session with only its own corner
-# loaded, and the abstract and the functional SDC in one more.
+# loaded, in shift so that it keeps the scan_en arcs that the top times
+# there, and the abstract and each mode's SDC in sessions of their own.
 SLICE_VIEW_INPUTS = $(SLICE_LOGS)/6_report.log flow/sdc/pxa_slice.sdc flow/common/write_views.tcl
 SLICE_VIEW_FILES = $(SLICE_RESULTS)/pxa_slice.lef $(foreach corner,slow typ fast,$(SLICE_RESULTS)/pxa_slice_$(corner).lib)
 SLICE_HANDOFF = $(SLICE_WORK)/handoff
@@ -100,24 +101,28 @@ SLICE_WRITE_VIEWS = $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_vie
 
 $(SLICE_RESULTS)/pxa_slice_%.lib: $(SLICE_VIEW_INPUTS)
 	rm -f $@
-	$(SLICE_WRITE_VIEWS) RUN_LOG_NAME_STEM=7_views_$* CORNERS=$* VIEW=lib
+	$(SLICE_WRITE_VIEWS) RUN_LOG_NAME_STEM=7_views_$* CORNERS=$* VIEW=lib VIEW_MODE=shift
 	test -s $@
 
-$(SLICE_RESULTS)/pxa_slice.lef $(SLICE_HANDOFF)/pxa_slice.sdc &: $(SLICE_VIEW_INPUTS)
-	rm -f $(SLICE_RESULTS)/pxa_slice.lef $(SLICE_HANDOFF)/pxa_slice.sdc
+$(SLICE_RESULTS)/pxa_slice.lef: $(SLICE_VIEW_INPUTS)
+	rm -f $@
+	$(SLICE_WRITE_VIEWS) RUN_LOG_NAME_STEM=7_views_abstract CORNERS=slow VIEW=abstract
+	test -s $@
+
+$(SLICE_HANDOFF)/pxa_slice_%.sdc: $(SLICE_VIEW_INPUTS)
+	rm -f $@
 	mkdir -p $(SLICE_HANDOFF)
-	$(SLICE_WRITE_VIEWS) RUN_LOG_NAME_STEM=7_views_abstract CORNERS=slow VIEW=abstract \
-		VIEW_SDC=$(SLICE_HANDOFF)/pxa_slice.sdc
-	test -s $(SLICE_RESULTS)/pxa_slice.lef
-	test -s $(SLICE_HANDOFF)/pxa_slice.sdc
+	$(SLICE_WRITE_VIEWS) RUN_LOG_NAME_STEM=7_views_sdc_$* CORNERS=slow VIEW=sdc VIEW_MODE=$* VIEW_SDC=$@
+	test -s $@
 
 slice-abstract: $(SLICE_VIEW_FILES)
 
 # Hand-off folder
-# Layout, netlist, parasitics, the functional SDC as read on the final
-# layout, the views and the scan chains. ASAP7 has one set of extraction
+# Layout, netlist, parasitics, each mode's SDC as read on the final layout,
+# the views and the scan chains. ASAP7 has one set of extraction
 # rules, so one SPEF serves every corner.
-SLICE_HANDOFF_FILES = $(addprefix $(SLICE_HANDOFF)/,pxa_slice.gds pxa_slice.v pxa_slice.spef pxa_slice.sdc \
+SLICE_HANDOFF_FILES = $(addprefix $(SLICE_HANDOFF)/,pxa_slice.gds pxa_slice.v pxa_slice.spef \
+	pxa_slice_func.sdc pxa_slice_shift.sdc pxa_slice_capture.sdc \
 	pxa_slice.lef pxa_slice_slow.lib pxa_slice_typ.lib pxa_slice_fast.lib scan.json)
 
 $(SLICE_HANDOFF)/pxa_slice.gds: $(SLICE_RESULTS)/6_final.gds

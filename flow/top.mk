@@ -182,8 +182,8 @@ top-eco-slew: $(TOP_ECO_SLEW_BASE)
 		ECO_BASE_ODB=$(abspath $(TOP_ECO_SLEW_BASE)) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_SLEW_VARIANT) do-6_report do-gds
 
-# Hand-off views: GDS, abstract, Liberty per corner, netlist, parasitics, constraints and scan chains, from the
-# flow's final database or from an ECO variant's (TOP_HANDOFF_VARIANT, such as eco_slew)
+# Hand-off views: GDS, abstract, Liberty per corner, netlist, parasitics, each mode's constraints and the scan
+# chains, from the flow's final database or from an ECO variant's (TOP_HANDOFF_VARIANT, such as eco_slew)
 TOP_HANDOFF = $(TOP_WORK)/handoff
 TOP_HANDOFF_VARIANT ?= base
 TOP_HANDOFF_RESULTS = $(TOP_WORK)/results/asap7/shortwing_pxa/$(TOP_HANDOFF_VARIANT)
@@ -196,6 +196,11 @@ top-handoff: $(TOP_HANDOFF_RESULTS)/6_final.odb
 	$(TOP_VIEWS) VIEW=lib CORNERS=typ RUN_LOG_NAME_STEM=7_views_typ
 	$(TOP_VIEWS) VIEW=lib CORNERS=fast RUN_LOG_NAME_STEM=7_views_fast
 	$(TOP_VIEWS) VIEW=abstract CORNERS=slow RUN_LOG_NAME_STEM=7_views_abstract
+	for mode in $(TOP_MODES); do \
+		$(TOP_VIEWS) VIEW=sdc VIEW_MODE=$$mode VIEW_SDC_FILE=$(CURDIR)/flow/sdc/shortwing_pxa_$$mode.sdc CORNERS=slow \
+			RUN_LOG_NAME_STEM=7_views_sdc_$$mode || exit 1; \
+		test -s $(TOP_HANDOFF)/shortwing_pxa_$$mode.sdc || exit 1; \
+	done
 	cp $(TOP_HANDOFF_RESULTS)/6_final.gds $(TOP_HANDOFF)/shortwing_pxa.gds
 	cp $(TOP_HANDOFF_RESULTS)/6_final.spef $(TOP_HANDOFF)/shortwing_pxa.spef
 	$(MAKE) --no-print-directory top-scan TOP_SCAN_ODB=$(TOP_HANDOFF_RESULTS)/6_final.odb

@@ -16,13 +16,15 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
 set view $::env(VIEW)
-set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 
 # Timing view
 # The SDC's port drivers are left out, because write_timing_model would
-# count the clock port's driver into every arc of the model.
+# count the clock port's driver into every arc of the model. The model is
+# taken in a mode with scan_en free (VIEW_MODE), so it keeps the scan_en arcs
+# that the level above times in shift. Its other arcs are those of func.
 if {$view eq "lib"} {
+  set ::env(SIGNOFF_MODE) $::env(VIEW_MODE)
   rename set_driving_cell sdc_set_driving_cell
   proc set_driving_cell {args} {}
   source $::env(FLOW_SDC_FILE)
@@ -33,10 +35,18 @@ if {$view eq "lib"} {
   exit
 }
 
-# Abstract and constraints
-if {$view eq "abstract"} {
+# Constraints of one mode
+if {$view eq "sdc"} {
+  set ::env(SIGNOFF_MODE) $::env(VIEW_MODE)
   source $::env(FLOW_SDC_FILE)
   write_sdc -no_timestamp $::env(VIEW_SDC)
+  exit
+}
+
+# Abstract
+if {$view eq "abstract"} {
+  set ::env(SIGNOFF_MODE) func
+  source $::env(FLOW_SDC_FILE)
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
   exit
 }

@@ -19,12 +19,12 @@ set_input_delay {*}$core_outside -min -30 $dd_inputs
 # Scan enable
 # No case analysis holds scan_en here, so the shift paths between flops get hold repair at the functional
 # clock, and scan_en gets its buffer tree. It changes only between shift and capture, so it has the whole
-# period; sign-off times it in shift.
+# period here.
 set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
-# scan_en reaches about 9,500 scan inputs and every clock gate's test input. It settles over several shift
-# cycles before capture, so its setup is left to sign-off's shift mode, and only its hold is repaired here.
+# scan_en reaches about 9,500 scan inputs and every clock gate's test input, and its setup is timed in shift
+# with the scan ports' 4 ns budget at 10 ns, where scan_en is free. Only its hold is repaired here.
 set_false_path -setup -from [get_ports scan_en]
 
 # Scan ports

@@ -13,7 +13,6 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
-set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 set out $::env(HANDOFF_DIR)
 
@@ -30,11 +29,17 @@ if {$::env(VIEW) eq "lib"} {
   exit
 }
 
-# Abstract, netlist and constraints
-# The constraints are written with the tree built, so the port budgets carry their reference pins.
+# Constraints of one mode
+# They are written with the tree built, so the port budgets carry their reference pins.
+if {$::env(VIEW) eq "sdc"} {
+  source $::env(VIEW_SDC_FILE)
+  write_sdc -no_timestamp $out/$::env(DESIGN_NAME)_$::env(VIEW_MODE).sdc
+  exit
+}
+
+# Abstract and netlist
 if {$::env(VIEW) eq "abstract"} {
   source $::env(VIEW_SDC_FILE)
-  write_sdc -no_timestamp $out/$::env(DESIGN_NAME).sdc
   write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN_NAME).lef
   write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/$::env(DESIGN_NAME).v
   exit
