@@ -77,7 +77,7 @@ top-floorplan: $(TOP_RESULTS)/1_synth.odb
 TOP_PLACE_INPUTS = flow/top/geometry.tcl flow/top/outline.tcl flow/top/pins.tcl flow/top/macros.tcl flow/top/regions.tcl \
 	flow/top/pdn.tcl flow/common/floorplan_to_global_place.tcl flow/top/global_place_hook.tcl \
 	flow/common/global_place_hook.tcl flow/dft/scan_stitch.tcl flow/dft/scan_procs.tcl \
-	build/dft/pxa_slice/scan.json
+	$(CURDIR)/build/dft/pxa_slice/scan.json
 
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_PLACE_INPUTS)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/floorplan_to_global_place.tcl RUN_LOG_NAME_STEM=2_floorplan_to_global_place
