@@ -71,8 +71,8 @@
       "+test=handoff",
       "+test=order",
       "+test=resets",
-      "+test=tap",
-      "+test=regs",
+      "+test=tap,tap_update",
+      "+test=regs,reg_reset_phase",
       "+test=virus",
       "+test=batch"
     ]

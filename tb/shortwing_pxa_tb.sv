@@ -8,6 +8,8 @@ module shortwing_pxa_tb;
 
   // Run controls
   string test_name;
+  string tests[$];
+  int name_start;
   real core_period_ns;
   int unsigned seed;
   int break_rule;
@@ -127,14 +129,36 @@ module shortwing_pxa_tb;
   longint grants_seen;
   int same_tile_collisions;
   longint watchdog_cycles;
+  real reg_clock_delay;
 
-  // Core clock at +period_ns, register clock at 5 ns and TCK at 20 ns, offset so that edges rarely meet
+  // Register port handshake, judged in every test
+  int reg_ack_rises;
+  int reg_edges_after_core_fall;
+  int reg_ack_rise_edge;
+  realtime reg_ack_rise_time;
+  realtime core_reset_change_time;
+  realtime core_fall_time;
+  realtime reg_reset_change_time;
+  int reg_rise_edges_worst;
+  int reg_fall_edges_worst;
+  int reg_timed_accesses;
+  int reg_ack_in_reset_latest;
+
+  // Core clock at +period_ns, register clock at 5 ns and TCK at 20 ns, offset so that edges rarely meet.
+  // A test moves the register clock's phase by setting reg_clock_delay, which stretches one low phase.
   task automatic run_clocks();
     fork
       forever #(core_period_ns / 2.0) core_clk = ~core_clk;
       begin
         #0.37;
-        forever #2.5 reg_clk = ~reg_clk;
+        forever begin
+          #2.5;
+          reg_clk = ~reg_clk;
+          if (!reg_clk && reg_clock_delay != 0.0) begin
+            #(reg_clock_delay);
+            reg_clock_delay = 0.0;
+          end
+        end
       end
       begin
         #0.71;
@@ -228,6 +252,45 @@ module shortwing_pxa_tb;
       end
     end
   endfunction
+
+  // Register port handshake: reg_ack rises once for each request and falls only after reg_req has fallen.
+  // From the fourth rising edge of reg_clk after core_rst_n falls, reg_ack is withheld until the core is out of reset.
+  always @(negedge core_rst_n) begin
+    reg_edges_after_core_fall = 0;
+    core_reset_change_time = $realtime;
+    core_fall_time = $realtime;
+  end
+
+  always @(posedge core_rst_n) core_reset_change_time = $realtime;
+
+  always @(posedge reg_rst_n or negedge reg_rst_n) reg_reset_change_time = $realtime;
+
+  // An edge at the same instant as the fall does not count as after it
+  always @(posedge reg_clk) begin
+    if (reg_edges_after_core_fall < 1000 && $realtime > core_fall_time) reg_edges_after_core_fall++;
+  end
+
+  always @(posedge reg_req) reg_ack_rises = 0;
+
+  always @(posedge reg_ack) begin
+    reg_ack_rise_time = $realtime;
+    reg_ack_rise_edge = reg_edges_after_core_fall;
+    if (reg_rst_n) begin
+      if (!reg_req) model.fail("reg_ack rose with no request");
+      if (reg_req && reg_ack_rises != 0) model.fail($sformatf("reg_ack rose %0d times for one request", reg_ack_rises + 1));
+      reg_ack_rises++;
+      if (!core_rst_n) begin
+        if (reg_edges_after_core_fall > reg_ack_in_reset_latest) reg_ack_in_reset_latest = reg_edges_after_core_fall;
+        if (reg_edges_after_core_fall >= 4)
+          model.fail($sformatf("reg_ack rose on rising edge %0d of reg_clk after core_rst_n fell, with the core still in reset",
+                               reg_edges_after_core_fall));
+      end
+    end
+  end
+
+  always @(negedge reg_ack) begin
+    if (reg_rst_n && reg_req) model.fail("reg_ack fell while reg_req was still high");
+  end
 
   // Register port reset: acknowledge and read data stay low
   always @(negedge reg_clk) begin
@@ -500,11 +563,22 @@ module shortwing_pxa_tb;
 
   // Register port
 
+  // Edges are counted as rising edges of reg_clk, from the change of reg_req to the one at which reg_ack follows.
+  // The bounds hold for an access that starts with both resets released at least 30 ns before and runs with
+  // the core out of reset.
+  localparam int REG_ACK_RISE_EDGES = 4;
+  localparam int REG_ACK_FALL_EDGES = 3;
+
   task automatic reg_access(bit write, logic [7:0] address, logic [31:0] data, output logic [31:0] rdata, input bit start_now = 1'b0);
     int waited;
+    int rise_edges;
     bit started_in_reset;
+    bit timed;
+    realtime start_time;
     if (!start_now) @(negedge reg_clk);
+    start_time = $realtime;
     started_in_reset = !core_rst_n;
+    timed = core_rst_n && reg_rst_n && $realtime - core_reset_change_time >= 30.0 && $realtime - reg_reset_change_time >= 30.0;
     reg_write = write;
     reg_addr = address;
     reg_wdata = data;
@@ -516,6 +590,7 @@ module shortwing_pxa_tb;
       if (waited > 400) model.fail($sformatf("register access to 0x%02h: no reg_ack after %0d reg_clk cycles", address, waited));
       if (reg_ack && started_in_reset && !core_rst_n) model.fail($sformatf("reg_ack for 0x%02h while the core is in reset", address));
     end while (!reg_ack);
+    rise_edges = waited;
     rdata = reg_rdata;
     reg_req = 1'b0;
     reg_write = 1'b0;
@@ -525,6 +600,20 @@ module shortwing_pxa_tb;
       waited++;
       if (waited > 400) model.fail($sformatf("register access to 0x%02h: reg_ack still high after reg_req fell", address));
     end while (reg_ack);
+    if (reg_ack_rises != 1) model.fail($sformatf("register access to 0x%02h: reg_ack rose %0d times", address, reg_ack_rises));
+
+    timed = timed && core_reset_change_time < start_time && reg_reset_change_time < start_time;
+    if (timed) begin
+      reg_timed_accesses++;
+      if (rise_edges > reg_rise_edges_worst) reg_rise_edges_worst = rise_edges;
+      if (waited > reg_fall_edges_worst) reg_fall_edges_worst = waited;
+      if (rise_edges > REG_ACK_RISE_EDGES)
+        model.fail($sformatf("register access to 0x%02h: reg_ack rose %0d reg_clk edges after reg_req rose, limit %0d",
+                             address, rise_edges, REG_ACK_RISE_EDGES));
+      if (waited > REG_ACK_FALL_EDGES)
+        model.fail($sformatf("register access to 0x%02h: reg_ack fell %0d reg_clk edges after reg_req fell, limit %0d",
+                             address, waited, REG_ACK_FALL_EDGES));
+    end
   endtask
 
   task automatic reg_write_word(logic [7:0] address, logic [31:0] data);
@@ -1641,6 +1730,278 @@ module shortwing_pxa_tb;
     check_link_registers();
   endtask
 
+  // TAP update edges
+
+  // From Run-Test/Idle through a one-bit DR scan to the falling edge of TCK in Update-DR
+  task automatic tap_dr_to_update_fall(bit data_in, output realtime update_fall);
+    bit value;
+    tap_quiet_step(1'b1, "Run-Test/Idle");
+    tap_quiet_step(1'b0, "Select-DR-Scan");
+    tap_quiet_step(1'b0, "Capture-DR");
+    tap_step(1'b1, data_in, value);
+    if (value !== 1'b0) model.fail("MBIST_CTRL captured a start bit of 1 before the start");
+    tap_quiet_step(1'b1, "Exit1-DR");
+    @(negedge tck);
+    update_fall = $realtime;
+  endtask
+
+  // Update-IR straight to Select-DR-Scan, so the first Capture-DR comes two rising edges after the update
+  task automatic tap_ir_then_dr(logic [3:0] instruction, int length, logic [31:0] data_in, output logic [31:0] data_out);
+    logic [31:0] captured;
+    captured = '0;
+    tap_quiet_step(1'b1, "Run-Test/Idle");
+    tap_quiet_step(1'b1, "Select-DR-Scan");
+    tap_quiet_step(1'b0, "Select-IR-Scan");
+    tap_quiet_step(1'b0, "Capture-IR");
+    tap_shift_part(4, 0, {28'h0, instruction}, captured);
+    if (captured[3:0] !== IR_IDCODE) model.fail($sformatf("Capture-IR shifted out %b, expected 0001", captured[3:0]));
+    tap_quiet_step(1'b1, "Exit1-IR");
+    tap_quiet_step(1'b1, "Update-IR");
+    tap_quiet_step(1'b0, "Select-DR-Scan");
+    tap_quiet_step(1'b0, "Capture-DR");
+    tap_shift(length, data_in, data_out);
+  endtask
+
+  task automatic tap_instruction_in_update();
+    logic [31:0] value;
+    tap_ir_then_dr(IR_BYPASS, 9, 32'h0000_01A5, value);
+    if (value[8:0] !== 9'h14A) model.fail($sformatf("BYPASS scanned straight after Update-IR gave 0x%03h, expected 0x14A", value[8:0]));
+    tap_ir_then_dr(IR_IDCODE, 32, 32'h0, value);
+    if (value !== IDCODE_VALUE) model.fail($sformatf("IDCODE scanned straight after Update-IR gave 0x%08h", value));
+    tap_ir_then_dr(IR_MBIST_STATUS, 10, 32'h0, value);
+    if (value[9:0] !== 10'h000) model.fail($sformatf("MBIST_STATUS scanned straight after Update-IR gave 0x%03h, expected 0", value[9:0]));
+    tap_ir_then_dr(IR_MBIST_CTRL, 1, 32'h0, value);
+    if (value[0] !== 1'b0) model.fail("MBIST_CTRL scanned straight after Update-IR captured 1, expected 0");
+  endtask
+
+  // One MBIST start through Update-DR after a core reset. Either trst_n falls trst_delay ns after the falling
+  // edge of TCK in Update-DR and is held 40 ns, or TCK stops low in Update-DR until MBIST is done.
+  task automatic tap_update_round(real trst_delay, bit stop_tck);
+    realtime update_fall;
+    longint start_cycle;
+    logic [31:0] value;
+    string label;
+    label = stop_tck ? "TCK stopped low in Update-DR" : $sformatf("trst_n %.1f ns after the falling edge in Update-DR", trst_delay);
+
+    // Links open after a core reset, TAP from Test-Logic-Reset
+    core_reset_pulse(10);
+    wait_cycles(LINK_CREDITS + 40);
+    reg_expect(ADDR_STATUS, 32'h0, {"STATUS after core reset, ", label});
+    for (int i = 0; i < 5; i++) tap_quiet_step(1'b1, "the way to Test-Logic-Reset");
+    tap_quiet_step(1'b0, "Test-Logic-Reset");
+    tap_instruction(IR_MBIST_CTRL);
+
+    // Start bit through Update-DR
+    tap_dr_to_update_fall(1'b1, update_fall);
+    start_cycle = cycle;
+    tms = 1'b1;
+    if (stop_tck) begin
+      tck_enable = 1'b0;
+    end else begin
+      #(trst_delay);
+      trst_n = 1'b0;
+      #40.0;
+      trst_n = 1'b1;
+    end
+
+    // Running, then done through the TAP reset or the stopped TCK
+    reg_expect_masked(ADDR_STATUS, 32'h0000_0090, 32'h0000_FFFF, {"STATUS once the start bit is updated, ", label});
+    model.links_closed = 1'b1;
+    do begin
+      wait_cycles(100);
+      reg_access(1'b0, ADDR_STATUS, 32'h0, value);
+      if (cycle - start_cycle > 3500) model.fail($sformatf("MBIST not done 3500 cycles after the start bit's update, %s", label));
+    end while (value[5] !== 1'b1);
+    if (cycle - start_cycle < 2560)
+      model.fail($sformatf("MBIST done %0d cycles after its start, shorter than March C- on 256 words, %s", cycle - start_cycle, label));
+    if (value !== 32'h0000_00A0) model.fail($sformatf("STATUS 0x%08h after MBIST, expected 0x000000A0, %s", value, label));
+    $display("tap_update: MBIST done, seen by a STATUS read %0d cycles after the start bit's update, %s", cycle - start_cycle, label);
+
+    // The TAP afterwards: reset to IDCODE with the start bit at 0, or still in Update-DR with the start bit at 1
+    if (stop_tck) begin
+      tms = 1'b0;
+      tck_enable = 1'b1;
+      @(posedge tck);
+      tap_dr(1, 32'h1, value);
+      if (value[0] !== 1'b1) model.fail("MBIST_CTRL captured 0 after its update with TCK stopped, expected the start bit at 1");
+    end else begin
+      tap_quiet_step(1'b0, "Test-Logic-Reset");
+      tap_expect_idcode();
+      tap_instruction(IR_MBIST_CTRL);
+      tap_dr(1, 32'h0, value);
+      if (value[0] !== 1'b0) model.fail($sformatf("MBIST_CTRL captured 1 after the TAP reset, %s", label));
+    end
+    tap_instruction(IR_MBIST_STATUS);
+    tap_dr(10, 32'h0, value);
+    if (value[9:0] !== 10'h002) model.fail($sformatf("MBIST_STATUS 0x%03h after MBIST, expected 0x002, %s", value[9:0], label));
+  endtask
+
+  task automatic test_tap_update();
+    watchdog_cycles = cycle + 40000;
+    tck_enable = 1'b1;
+    trst_n = 1'b0;
+    #45.0;
+    @(negedge tck);
+    tms = 1'b1;
+    trst_n = 1'b1;
+    tap_quiet_step(1'b0, "Test-Logic-Reset");
+    tap_instruction_in_update();
+    tap_update_round(6.0, 1'b0);
+    tap_update_round(7.5, 1'b0);
+    tap_update_round(8.8, 1'b0);
+    tap_update_round(10.0, 1'b0);
+    tap_update_round(0.0, 1'b1);
+    core_reset_pulse(10);
+    wait_cycles(LINK_CREDITS + 40);
+  endtask
+
+  // Register port across a core reset
+
+  localparam int CUT_READ_ID = 0;
+  localparam int CUT_READ_SCRATCH = 1;
+  localparam int CUT_WRITE_SCRATCH = 2;
+
+  int cut_ack_before_reset;
+  int cut_ack_early_in_reset;
+  int cut_ack_after_reset;
+  int cut_scratch_kept;
+  int cut_scratch_cleared;
+
+  // Time from reg_req rising at a falling edge of reg_clk to reg_ack rising, in this phase of the clocks
+  task automatic reg_ack_time(output real ack_ns);
+    logic [31:0] value;
+    realtime start;
+    @(negedge reg_clk);
+    start = $realtime;
+    reg_access(1'b0, ADDR_ID, 32'h0, value, 1'b1);
+    ack_ns = reg_ack_rise_time - start;
+    if (value !== ID_VALUE) model.fail($sformatf("ID read 0x%08h", value));
+  endtask
+
+  // One access with core_rst_n falling reset_ns after reg_req rises and held at least hold_ns. The access
+  // must end with one reg_ack, and a write and a read after it must work with their own data.
+  task automatic reg_access_cut(int kind, real reset_ns, real hold_ns);
+    logic [31:0] known;
+    logic [31:0] value;
+    logic [31:0] fresh;
+    realtime fall_time;
+    int ack_edge;
+    bit ack_before;
+    string label;
+    known = random32() | 32'h0000_0001;
+    fresh = random32() | 32'h0000_0001;
+    if (fresh == known) fresh = ~known;
+    if (kind == CUT_READ_SCRATCH) reg_write_word(ADDR_SCRATCH, known);
+    wait_cycles(10);
+
+    @(negedge reg_clk);
+    fork
+      reg_access(kind == CUT_WRITE_SCRATCH, (kind == CUT_READ_ID) ? ADDR_ID : ADDR_SCRATCH, known, value, 1'b1);
+      begin
+        #(reset_ns);
+        core_rst_n = 1'b0;
+        fall_time = $realtime;
+        #(hold_ns);
+        release_core_reset();
+      end
+    join
+    ack_before = reg_ack_rise_time < fall_time;
+    ack_edge = ack_before ? 0 : reg_ack_rise_edge;
+    if (ack_before) cut_ack_before_reset++;
+    else if (ack_edge < 4) cut_ack_early_in_reset++;
+    else cut_ack_after_reset++;
+    label = $sformatf("%s with core_rst_n falling %.3f ns after reg_req and held %.1f ns (reg_ack %s)",
+                      (kind == CUT_READ_ID) ? "ID read" : (kind == CUT_READ_SCRATCH) ? "SCRATCH read" : "SCRATCH write",
+                      reset_ns, hold_ns, ack_before ? "before the reset" : $sformatf("on edge %0d after its fall", ack_edge));
+
+    // A read gives the value at some cycle of the access, and SCRATCH is 0 from the reset on. An access whose
+    // reg_ack rose before the reset was done before it. One whose reg_ack rose from the fourth edge after the
+    // fall on was done after the reset, so a write of it must still be in SCRATCH.
+    case (kind)
+      CUT_READ_ID: begin
+        if (value !== ID_VALUE) model.fail($sformatf("%s gave 0x%08h", label, value));
+      end
+      CUT_READ_SCRATCH: begin
+        if (value !== known && (value !== 32'h0 || ack_before))
+          model.fail($sformatf("%s gave 0x%08h, expected 0x%08h%s", label, value, known, ack_before ? "" : " or 0"));
+        if (value === known) cut_scratch_kept++;
+        else cut_scratch_cleared++;
+      end
+      default: begin
+        reg_access(1'b0, ADDR_SCRATCH, 32'h0, value);
+        if (ack_before && value !== 32'h0)
+          model.fail($sformatf("SCRATCH read 0x%08h after a %s, expected 0", value, label));
+        if (!ack_before && ack_edge >= 4 && value !== known)
+          model.fail($sformatf("SCRATCH read 0x%08h after a %s, expected 0x%08h", value, label, known));
+        if (value !== known && value !== 32'h0)
+          model.fail($sformatf("SCRATCH read 0x%08h after a %s, expected 0x%08h or 0", value, label, known));
+        if (value === known) cut_scratch_kept++;
+        else cut_scratch_cleared++;
+      end
+    endcase
+
+    // The next accesses carry their own data
+    reg_write_word(ADDR_SCRATCH, fresh);
+    reg_access(1'b0, ADDR_SCRATCH, 32'h0, value);
+    if (value !== fresh) model.fail($sformatf("SCRATCH read 0x%08h after writing 0x%08h, following a %s", value, fresh, label));
+  endtask
+
+  // Core reset at every 0.5 ns from the request to 10 ns after the ack edge, and a few ps around that edge
+  task automatic reg_reset_sweep(real hold_ns);
+    real ack_ns;
+    real offset;
+    real close[5] = '{-0.020, -0.005, -0.001, 0.001, 0.005};
+    reg_ack_time(ack_ns);
+    $display("reg_reset_phase: reg_ack %.3f ns after reg_req, core_rst_n held %.1f ns", ack_ns, hold_ns);
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int step = -40; step <= 20; step++) begin
+        offset = 0.5 * step;
+        if (ack_ns + offset > 0.0) reg_access_cut(kind, ack_ns + offset, hold_ns);
+      end
+      foreach (close[i]) reg_access_cut(kind, ack_ns + close[i], hold_ns);
+    end
+  endtask
+
+  task automatic test_reg_reset_phase();
+    logic [31:0] value;
+    logic [31:0] written;
+    watchdog_cycles = cycle + 400000;
+    cut_ack_before_reset = 0;
+    cut_ack_early_in_reset = 0;
+    cut_ack_after_reset = 0;
+    cut_scratch_kept = 0;
+    cut_scratch_cleared = 0;
+
+    // Register clock in random phase to the core clock, for the handshake bounds
+    for (int i = 0; i < 300; i++) begin
+      reg_clock_delay = 0.001 * real'(random_below(5000));
+      @(negedge reg_clk);
+      @(negedge reg_clk);
+      written = random32();
+      case (i % 3)
+        0: reg_expect(ADDR_ID, ID_VALUE, "ID");
+        1: reg_write_word(ADDR_SCRATCH, written);
+        default: begin
+          reg_access(1'b0, ADDR_SCRATCH, 32'h0, value);
+          reg_write_word(ADDR_SCRATCH, written);
+          reg_expect(ADDR_SCRATCH, written, "SCRATCH");
+        end
+      endcase
+    end
+
+    // Core reset sweeps in two phases, with the shortest reset and one that spans many reg_clk edges
+    reg_reset_sweep(8.0 * core_period_ns);
+    reg_reset_sweep(60.0);
+    reg_clock_delay = 0.001 * real'(1000 + random_below(3000));
+    @(negedge reg_clk);
+    @(negedge reg_clk);
+    reg_reset_sweep(8.0 * core_period_ns);
+    $display("reg_reset_phase: reg_ack before the reset %0d, within three reg_clk edges of its fall %0d, later %0d",
+             cut_ack_before_reset, cut_ack_early_in_reset, cut_ack_after_reset);
+    $display("reg_reset_phase: SCRATCH kept %0d, cleared by the reset %0d", cut_scratch_kept, cut_scratch_cleared);
+    $display("reg_reset_phase: latest reg_ack rise with core_rst_n low on edge %0d after its fall", reg_ack_in_reset_latest);
+  endtask
+
   initial begin
     core_clk = 1'b0;
     reg_clk = 1'b0;
@@ -1666,6 +2027,18 @@ module shortwing_pxa_tb;
     grants_seen = 0;
     same_tile_collisions = 0;
     watchdog_cycles = 2000;
+    reg_clock_delay = 0.0;
+    reg_ack_rises = 0;
+    reg_edges_after_core_fall = 1000;
+    reg_ack_rise_edge = 0;
+    reg_ack_rise_time = 0.0;
+    core_reset_change_time = 0.0;
+    core_fall_time = 0.0;
+    reg_reset_change_time = 0.0;
+    reg_rise_edges_worst = 0;
+    reg_fall_edges_worst = 0;
+    reg_timed_accesses = 0;
+    reg_ack_in_reset_latest = 0;
     for (int d = 0; d < DIES; d++) idle_cycles[d] = 0;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1678,26 +2051,41 @@ module shortwing_pxa_tb;
     random_state = (seed * 32'h9E37_79B9) ^ 32'h6A09_E667;
     model = new();
 
+    // +test takes one name or several joined by commas, which run one after another
+    name_start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name.getc(i) == ",") begin
+        tests.push_back(test_name.substr(name_start, i - 1));
+        name_start = i + 1;
+      end
+    end
+
     make_pools(4);
     run_clocks();
-    start_run(test_name == "tap");
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "stream": test_stream();
-      "idle": test_idle();
-      "backlog": test_backlog();
-      "handoff": test_handoff();
-      "order": test_order();
-      "resets": test_resets();
-      "tap": test_tap();
-      "regs": test_regs();
-      "virus": test_virus();
-      "batch": test_batch();
-      default: model.fail($sformatf("unknown test %s", test_name));
-    endcase
+    start_run(tests[0] == "tap");
+    foreach (tests[i]) begin
+      case (tests[i])
+        "workload": test_workload();
+        "latency": test_latency();
+        "stream": test_stream();
+        "idle": test_idle();
+        "backlog": test_backlog();
+        "handoff": test_handoff();
+        "order": test_order();
+        "resets": test_resets();
+        "tap": test_tap();
+        "regs": test_regs();
+        "virus": test_virus();
+        "batch": test_batch();
+        "tap_update": test_tap_update();
+        "reg_reset_phase": test_reg_reset_phase();
+        default: model.fail($sformatf("unknown test %s", tests[i]));
+      endcase
+    end
     wait_cycles(2);
     if (!model.failed) begin
+      $display("register port: reg_ack at most %0d reg_clk edges after reg_req rose and %0d after it fell, over %0d accesses",
+               reg_rise_edges_worst, reg_fall_edges_worst, reg_timed_accesses);
       $display("test %s: %0d grants checked in %0d cycles", test_name, model.grants_total, cycle);
       $display("BENCH PASS");
     end
