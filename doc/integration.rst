@@ -1,14 +1,14 @@
 Shortwing-PXA integration notes
 ===============================
 
-Shortwing-PXA is one hard block per die, ``shortwing_pxa``, about 330 by 265 um in ASAP7 at 1.0 GHz.
+Shortwing-PXA is one hard block per die, ``shortwing_pxa``, 307.96 by 311.31 um in ASAP7 at 1.0 GHz.
 It holds eight copies of the hardened ordering slice ``pxa_slice`` and eight ``fakeram_256x64`` SRAMs, and it is delivered as a routed block with the views below.
 Its ports and registers are defined in *Shortwing-PXA interface*, and its structure, floorplan and budgets in *Shortwing-PXA specification*.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from the routed databases of both levels into ``build/views/``.
+``make slice-handoff`` writes the slice's views from its routed database into ``build/pxa_slice/handoff/``, and ``make top-handoff`` writes the block's into ``build/shortwing_pxa/handoff/``.
 The slice's views are built first, because the top's flow places the slice as a macro from them.
 
 .. list-table::
@@ -33,7 +33,7 @@ The slice's views are built first, because the top's flow places the slice as a 
      - parasitics of the top and of the slice, to be read for each instance ``u_slice0`` to ``u_slice7``
      - slow with max RC, typical, fast with min RC
    * - SDC
-     - constraints by clock and interface
+     - constraints by clock and interface, one file for each mode (``shortwing_pxa_MODE.sdc``), written on the routed layout
      - ``func``, ``shift``, ``capture``, ``mbist``, ``tap``
    * - scan description
      - chain lengths and order for each ``scan_in`` bit, from the scan stitching
@@ -50,7 +50,7 @@ Power
 
 The block has one supply, VDD and VSS, with no power domains.
 The top carries power on M8 and M9 only, and its straps take the bumps directly.
-Bumps sit on a 50 um array over the block, starting 25 um in from its lower-left corner, with VDD and VSS alternating as a checkerboard, which gives 35 bumps on the planned outline.
+Bumps sit on a 50 um array over the block, starting 25 um in from its lower-left corner, with VDD and VSS alternating as a checkerboard, which gives 36 bumps, 18 for each rail, on the block's outline.
 The chip's bump array must keep that pitch and phase over the block, because the block's static drop is budgeted from those bumps inward (see the specification, "Layers and power grid").
 The budget takes each bump's pad as 16 um square, meeting the block's M9 straps under it along its whole height, so the chip's pads over the block must be at least that large.
 Drop from the package to the bumps is the chip's own.
@@ -82,7 +82,7 @@ For the chip team the rules that need care are these:
 
 * The raster deals batches of at most 16 export requests per die for this block (rule 6). Larger batches keep the order but drop the block below four grants per cycle.
 * A die with nothing to export still sends a retire mark within 64 cycles of its watermark moving (rule 3). Without it, the other dies' grants wait.
-* After each core reset of the block, every die sends a retire mark before any request (rule 5).
+* After each core reset of the block, every die sends a retire mark with its current watermark as its first word (rule 5).
 * A die must take a grant in any cycle, because grants have no flow control.
 
 Breaches that the block can see are counted in the ``ERROR_d`` registers.
@@ -105,5 +105,3 @@ Still open
 
 Sign-off results, and any miss still open, are recorded in the README.
 Until the README says that every level is signed off, the views are for floorplanning and early timing only.
-``RESIDENT_CONTEXTS`` may still change after the first synthesis, which moves the slice's size but none of the block's ports.
-The IR run at 1.25 times the power-virus load comes after the routed top.

@@ -189,7 +189,7 @@ The block relies on them for order and flags the breaches that it can see (see E
 5. After the block's core reset ends, every die sends a retire mark with its current watermark as its first word, whether or not it has anything to export. Until then the block holds that die's watermark as not valid, past no sequence, so the other dies' requests wait for it.
 6. A batch, the run of sequences dealt to one die at a time, holds at most 16 export requests for this block.
 
-Every live sequence lies within ``2^19`` of the oldest watermark, so the comparison above is exact.
+Every watermark and the first sequence of every ungranted request lie within ``2^19`` of the oldest of them, so the comparison above is exact.
 Rule 6 sets the throughput, not correctness: with larger batches the block still grants in order, but below four grants per cycle (see Throughput).
 
 Credits
@@ -197,13 +197,13 @@ Credits
 
 Each die has 512 credits.
 A die's own credit counter resets with the block's core reset, and is 0 while ``core_rst_n`` is low.
-After core reset ends the block returns all 512 credits on ``*_req_credit``, one per cycle, starting within 8 cycles.
+After core reset ends the block returns all 512 credits on ``*_req_credit``, one per cycle, starting within 8 cycles of the first rising edge of ``core_clk`` at which ``core_rst_n`` is high.
 From then on the block returns:
 
 * an export request's credit when the request leaves the pending queue, or its bypass, for a slice;
-* a retire mark's or error word's credit as soon as ingress absorbs it, one cycle after the word is sampled at the earliest.
+* a retire mark's or error word's credit, which is owed from the second cycle after the word is on the pins.
 
-``*_req_credit`` carries at most one credit per cycle, so credits owed are counted and sent one per cycle.
+``*_req_credit`` carries at most one credit per cycle, so credits owed are counted and leave one per cycle.
 A request's credit comes back once the request has a place in a slice, so a die can have more than 512 ungranted requests in the block, but never more than 512 words waiting for a slice, and no word is ever dropped by a die that keeps to its credits.
 A word sent with no credit in hand is dropped, and the die's ``ERROR`` register flags an overflow.
 
@@ -248,7 +248,7 @@ Latency and throughput
 
 Latency is counted from the cycle in which the request word is present on the input pins to the cycle in which its grant is present on the output pins.
 Without contention, it is 9 cycles, and never more than 10.
-Without contention means that the request is first in its tile, every other die's watermark is already past it, its die's pending queue is empty, and no other grant from the same slice competes for its port.
+Without contention means that the request is first in its tile, every other die's watermark was past it before the cycle of the request, no other die has a request with an earlier first sequence still in the top (ingress or pending queue), its die's pending queue is empty, and no other grant competes for its port.
 
 When all four dies send at full rate under rule 6, with tiles spread evenly over the slices, the block gives four grants per cycle, at least 3.95 on average over a sustained run.
 One die may stream requests for one tile and have them granted at one per cycle.
@@ -263,8 +263,8 @@ The register port runs on ``reg_clk`` with a four-phase handshake:
 3. The host lowers ``reg_req``.
 4. The block lowers ``reg_ack``. The next access may start once ``reg_ack`` is low.
 
-An access takes about 10 ``reg_clk`` cycles.
-While the core is in reset, ``reg_ack`` is withheld, and an access in progress completes once the core is out of reset.
+At the rated clocks ``reg_ack`` rises at most 4 ``reg_clk`` cycles after ``reg_req`` rises, and falls at most 3 cycles after ``reg_req`` falls.
+While the core is in reset, ``reg_ack`` is withheld from the fourth rising edge of ``reg_clk`` after ``core_rst_n`` falls, and an access in progress completes exactly once, before the reset or once the core is out of reset.
 Addresses not in the map read 0 and ignore writes.
 
 .. list-table::
@@ -284,7 +284,7 @@ Addresses not in the map read 0 and ignore writes.
      - ``STATUS``
      - RO
      - 0
-     - [3:0] watermark valid per die; [4] MBIST running; [5] MBIST done; [6] any MBIST failure; [7] links closed after MBIST; [15:8] MBIST fail per SRAM
+     - [3:0] watermark valid per die; [4] MBIST running; [5] MBIST done; [6] any MBIST failure; [7] links closed, from the start of MBIST to the next core reset; [15:8] MBIST fail per SRAM
    * - 0x08
      - ``SCRATCH``
      - RW
@@ -294,12 +294,12 @@ Addresses not in the map read 0 and ignore writes.
      - ``ERROR_CLEAR``
      - WO
      - 
-     - writing 1 to bit d clears die d's ``ERROR`` register
+     - writing 1 to bit d clears die d's ``ERROR`` register; reads 0
    * - 0x10 + 4d
      - ``ERROR_d``
      - RO
      - 0
-     - [15:0] error words, saturating; [16] word before the first retire mark; [17] retire mark before the watermark; [18] request before the watermark; [19] last sequence before first; [20] word with no credit (overflow)
+     - [15:0] error words, saturating; [16] request before the first retire mark; [17] retire mark before the watermark; [18] request before the watermark; [19] last sequence before first; [20] word with no credit (overflow)
    * - 0x20 + 4d
      - ``WATERMARK_d``
      - RO
@@ -311,14 +311,16 @@ Addresses not in the map read 0 and ignore writes.
      - 0
      - grants sent on die d's port, 32 bits, wrapping
 
+Bits not listed read 0.
 Bits [20:16] of ``ERROR_d`` are sticky until cleared or reset.
 An error that arrives in the same cycle as the ``ERROR_CLEAR`` write that clears it is kept.
 A register read returns the value at some cycle during the access.
+``WATERMARK_d`` shows a word from the second cycle after it is on the pins and ``ERROR_d`` from the third, and ``GRANTS_d`` shows a grant from the cycle after it is on the pins.
 
 Errors
 ------
 
-Ingress checks each word it absorbs, and the breach is recorded in ``ERROR_d``:
+Ingress checks each word it absorbs and records what it finds in ``ERROR_d``:
 
 .. list-table::
    :header-rows: 1
@@ -327,7 +329,7 @@ Ingress checks each word it absorbs, and the breach is recorded in ``ERROR_d``:
      - Action
    * - kind ``2'b10`` or ``2'b11``
      - count, drop, return the credit
-   * - first word after core reset is a request
+   * - request before the first retire mark after core reset
      - flag bit 16; the request is accepted and its first sequence makes the watermark valid
    * - retire mark ``W'`` before the watermark
      - flag bit 17; the watermark is kept
@@ -339,7 +341,8 @@ Ingress checks each word it absorbs, and the breach is recorded in ``ERROR_d``:
      - flag bit 20; the word is dropped
 
 A breach of rule 4 is not visible to the block.
-Order is kept for dies that keep the rules; after a breach it is not defined.
+An error word breaks no link rule and does not affect order.
+Order is kept for dies that keep the rules; after a breach it is not defined until every request accepted before the breach has been granted.
 
 Resets
 ------
@@ -354,7 +357,7 @@ A reset must be held low for at least 8 cycles of its domain's clock with the cl
      - While asserted
      - After release
    * - ``core_rst_n``
-     - No credit is returned and no grant is sent. Words that arrive are ignored. Queued requests are discarded. ``reg_ack`` is withheld.
+     - ``*_req_credit`` and ``*_gnt_valid`` are 0 from the moment ``core_rst_n`` falls. Words that arrive are ignored. Queued requests are discarded. ``reg_ack`` does not rise from the fourth rising edge of ``reg_clk`` after ``core_rst_n`` falls. An access that was already acknowledged keeps ``reg_ack`` high until ``reg_req`` falls, and is not repeated.
      - Watermarks are not valid, queues are empty, registers are at their reset values, and 512 credits per die are returned, one per cycle. An access held at the register port completes. MBIST is idle and the links are open.
    * - ``reg_rst_n``
      - ``reg_ack`` and ``reg_rdata`` are 0. The core keeps running.
@@ -382,7 +385,7 @@ TAP flops are reset by ``trst_n`` directly, so a parked ``tck`` with ``trst_n`` 
      - 32 bits, 0x1505_A0B3 (selected after reset)
    * - ``MBIST_CTRL``
      - 1000
-     - 1 bit, the MBIST start bit
+     - 1 bit, the MBIST start bit; captures the start bit
    * - ``MBIST_STATUS``
      - 1001
      - 10 bits, captured: [0] running, [1] done, [9:2] fail per SRAM
@@ -397,8 +400,10 @@ Capture-IR loads ``0001``.
 Data registers shift from ``tdi`` toward ``tdo``, least significant bit first.
 
 MBIST runs March C- on all eight SRAMs at once: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), down(r0), with all-zero and all-one words.
-It starts when the start bit rises through Update-DR, the TAP being out of reset, and takes about 2,600 core cycles.
-Once started, the links are closed until the next core reset: no credit is returned, no grant is sent and arriving words are ignored.
+The start bit is latched on the falling edge of TCK in Update-DR, and the instruction on the falling edge in Update-IR.
+MBIST starts when the start bit rises there, the TAP being out of reset, and sets done on the 2,568th rising edge of ``core_clk`` after that TCK edge (a cycle later where a synchronizer takes one more).
+Once started, the links are closed until the next core reset: no credit leaves the block from the fourth rising edge of ``core_clk`` after that TCK edge and no grant from the fifth, and arriving words are ignored.
+Test-Logic-Reset, reached by ``trst_n`` or by TMS, clears the start bit.
 Done and the eight fail flags are held until core reset, and read through ``MBIST_STATUS`` or ``STATUS``.
 Fail flag n belongs to bank n mod 2 of die n / 2's pending queue (die 0 is ``lr``), so flags 0 and 1 are the local raster's two SRAMs.
 MBIST runs at most once per core reset: the start bit must rise after the core reset ends, and further rises are ignored until the next core reset.

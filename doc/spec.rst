@@ -33,7 +33,7 @@ Grants of 32 bits go back on the die's port, with no flow control, because the d
 Word and grant formats, credits, registers and error handling are given in *Shortwing-PXA interface*, sections "Link words", "Credits", "Grants" and "Errors".
 
 Sequences are 20 bits and wrap.
-Sequence a is before b when (b - a) mod 2^20 lies in [1, 2^19), so every live sequence must lie within 2^19 of the oldest watermark, and ``pxa_pkg::seq_before`` is then exact.
+Sequence a is before b when (b - a) mod 2^20 lies in [1, 2^19). Every watermark and the first sequence of every ungranted request lie within 2^19 of the oldest of them, so ``pxa_pkg::seq_before`` is exact.
 
 The dies keep six link rules, given here as the interface states them:
 
@@ -41,7 +41,7 @@ The dies keep six link rules, given here as the interface states them:
 2. A retire mark W says that the die has sent every request whose first sequence is before W. An export request with first sequence f says the same for f, so it moves the die's watermark to f.
 3. A die with nothing to export sends a retire mark within 64 cycles of its watermark moving.
 4. A request's first and last sequence lie within one batch of its die, so no other die's sequence lies between them.
-5. After the block's core reset ends, a die sends a retire mark with its current watermark before any request. Until then the block holds that die's watermark as not valid, past no sequence.
+5. After the block's core reset ends, every die sends a retire mark with its current watermark as its first word, whether or not it has anything to export. Until then the block holds that die's watermark as not valid, past no sequence.
 6. A batch, the run of sequences dealt to one die at a time, holds at most 16 export requests for this block.
 
 Rules 1 to 5 make the order correct.
@@ -68,7 +68,7 @@ While the dies keep the link rules, the pending request with the earliest first 
 Here is why.
 
 Let f be the earliest first sequence among the pending requests, that is the accepted requests not yet granted.
-All live sequences lie within 2^19 of the oldest watermark, so "before" orders them and f is well defined.
+Every watermark and the first sequence of every ungranted request lie within 2^19 of the oldest of them, so "before" orders them and f is well defined.
 Two dies never share a sequence (rule 1), so all requests with first sequence f come from one die d.
 Let R be the first of them that d sent, for tile T.
 
@@ -145,7 +145,7 @@ The sizes are set in ``pxa_pkg``.
      - Value
      - Meaning
    * - ``RESIDENT_CONTEXTS``
-     - 32
+     - 24
      - contexts per slice, 24 to 48 in steps of 4
    * - ``QUEUE_DEPTH``
      - ``RESIDENT_CONTEXTS / 4``
@@ -163,8 +163,7 @@ The sizes are set in ``pxa_pkg``.
      - 4, 8
      - die links and slices
 
-``RESIDENT_CONTEXTS`` is 32 as planned.
-After the first synthesis it may be set anywhere from 24 to 48 in steps of 4, to bring the slice nearest 25,000 cells, and the top never overrides it.
+It can be set anywhere from 24 to 48 in steps of 4, to bring the slice nearest 25,000 cells, and the top never overrides it.
 A setting below 28 makes Q smaller than the request credit loop, so it also moves the crossbar's credit counters into the spine (see Request credits).
 
 Pipeline
@@ -461,6 +460,10 @@ Each signal that crosses between clocks passes a ``pxa_sync`` or a ``pxa_reset_s
      - ``reg_rst_n``
      - ``reg_clk``
      - ``pxa_reset_sync``, asserted asynchronously
+   * - core reset into the register port
+     - ``core_clk`` (the core's synchronized reset)
+     - ``reg_clk``
+     - ``pxa_sync``, so the port's ready flag falls and rises on a ``reg_clk`` edge
    * - register request level
      - ``reg_clk``
      - ``core_clk``
@@ -482,7 +485,8 @@ Resets
 ~~~~~~
 
 Each clock has its own reset, ``core_rst_n``, ``reg_rst_n`` and ``trst_n``, and each can be asserted alone.
-The core and register resets are asserted asynchronously and released through a ``pxa_reset_sync`` in their domain.
+The core and register resets are asserted asynchronously and released through a ``pxa_reset_sync`` in their domain, and each raw reset pin reaches only that synchronizer.
+The register port sees the core's reset through a plain ``pxa_sync`` of the synchronized core reset, because its ready flag enables the loads of the request, ``reg_ack`` and ``reg_rdata``, and a flag that fell between ``reg_clk`` edges could leave those flops split.
 The flops behind them use synchronous reset, because ASAP7 scan flops have none, so the clock must run for at least 8 cycles of its domain while the reset is low.
 Only control state is reset (valid bits, pointers, counters, watermark valid bits and state machines), while payload such as queue entries, SRAM contents and data registers is not.
 The TAP's flops are reset directly by ``trst_n``, as IEEE 1149.1 requires, with the kit's asynchronous-reset flop, so a parked TCK cannot leave MBIST armed.
@@ -496,7 +500,7 @@ What each reset does alone is as follows, and what it shows at the ports is in t
    * - Reset alone
      - Inside the block
    * - ``core_rst_n``
-     - Ingress ignores words and returns no credit, and the merge sends no grant. Queue pointers, entry valid bits, credit counters and the merge's grant counts are reset, so all queued requests are discarded. The core clock gates are held open, so gated flops are reset too. Watermarks become not valid. MBIST returns to idle and the links reopen. ``pxa_csr`` withholds its done level, so an access held at the register port completes after the release. After the release each lane returns its 512 credits one per cycle, starting within 8 cycles.
+     - Ingress ignores words and returns no credit, and the merge sends no grant. Queue pointers, entry valid bits, credit counters and the merge's grant counts are reset, so all queued requests are discarded. The core clock gates are held open, so gated flops are reset too. Watermarks become not valid. MBIST returns to idle and the links reopen. ``pxa_csr`` withholds its done level, and the register port raises no ``reg_ack`` from the fourth ``reg_clk`` edge after ``core_rst_n`` falls, so an access held at the register port completes once, after the release. An access whose done level was already on its way to the port may be acknowledged before then, with the read data that the core holds through the reset. After the release each lane returns its 512 credits one per cycle, starting within 8 cycles.
    * - ``reg_rst_n``
      - The register side's request, ``reg_ack`` and ``reg_rdata`` go to 0. The core keeps running. The core side sees the request level fall and ends any access it was doing, so a write in progress may or may not have taken effect. A new access waits until the core's done level, seen through its synchronizer, is low, and then runs normally.
    * - ``trst_n``
@@ -516,7 +520,7 @@ Modes
      - ``scan_en`` 0, MBIST off
    * - ``shift``
      - core and register clocks 10 ns from one tester edge, TCK 20 ns
-     - ``scan_en`` 1
+     - nothing; ``scan_en`` is timed with the scan ports' 4 ns budget
    * - ``capture``
      - 1.0, 5 and 20 ns
      - ``scan_en`` 0
@@ -529,6 +533,7 @@ Modes
 
 Every mode defines all three clocks.
 The slice has the modes ``func``, ``shift`` and ``capture``, with ``core_clk`` alone.
+``scan_en`` is 1 in every shift cycle and changes only between shift and capture, and ``shift`` leaves it free so that its tree is timed into every scan flop and clock gate, the slices' included: their Liberty views are written in the slice's ``shift`` mode and carry its ``scan_en`` arcs.
 
 Clock gating
 ------------
@@ -624,7 +629,7 @@ The slice's sign-off proves the claim: its ``rtl`` check finds its final netlist
 The two latches on ``reg_clk`` keep the register port's crossing bound instead.
 
 In shift, ``core_clk`` and ``reg_clk`` come from one tester edge and are timed together, so the register port's crossings, which function and the at-speed modes bound as asynchronous, would be held to one clock's hold check.
-They end on D pins of the other clock's flops (in ``u_csr`` on ``core_clk`` and in ``u_reg_port`` on ``reg_clk``), and while ``scan_en`` is 1 a scan flop takes its scan input and not D, while the synchronizer flops outside the chains hold nothing that the shift reads, so shift drops the hold check on exactly those D pins from the other clock.
+They end on D pins of the other clock's flops (in ``u_csr`` on ``core_clk`` and in ``u_reg_port`` on ``reg_clk``), and in every shift cycle ``scan_en`` is 1 and a scan flop takes its scan input and not D, while the synchronizer flops outside the chains hold nothing that the shift reads, so shift drops the hold check on exactly those D pins from the other clock.
 The chains cross between the clocks only through lockup latches into scan inputs, and those checks stay; the shift simulation through every chain of the final netlist (``make top-scan-sim``) tests them.
 
 TAP and MBIST
@@ -632,17 +637,18 @@ TAP and MBIST
 
 MBIST is started and read through the TAP, whose instructions and data registers are in the interface's "TAP and MBIST" section.
 The start bit is a TCK register that reaches ``pxa_mbist`` through a synchronizer, and done and the eight fail flags come back the same way.
+As IEEE 1149.1 specifies, the start bit is latched on the falling edge of TCK in Update-DR and the instruction on the falling edge in Update-IR, so the start bit is up half a TCK period before the controller can leave Update-DR, while the TAP-out-of-reset flag is still set.
 The core accepts a start only while a synchronized TAP-out-of-reset flag is set (review finding R7).
 
 ``pxa_mbist`` runs March C- on all eight SRAMs at once over the broadcast bus, with all-zero and all-one words.
-March C- makes 10 accesses per word, so 256 words take 2,560 cycles, about 2,600 with the pipeline.
+March C- makes 10 accesses per word, so 256 words take 2,560 cycles, and a run sets done 2,565 cycles after it starts.
 Each wrapper compares its read data and keeps a fail flag.
 MBIST overwrites the pending queues, so the links return no credit and send no grant from its start until the next core reset.
 
 Floorplan
 ---------
 
-The block is about 330 by 265 um, with the data flowing from the die ports on the north edge down to the slices and back.
+The block is 307.96 by 311.31 um, with the data flowing from the die ports on the north edge down to the slices and back.
 
 .. list-table::
    :header-rows: 1
@@ -705,9 +711,10 @@ The slice makes about 150 wrap compares of 20-bit sequences (the insertion compa
 Block size
 ~~~~~~~~~~
 
-Across, four slices and three channels take 4 x 72 + 3 x 10 = 318 um, and a margin of about 6 um at each side brings the block to about 330 um.
-Down, the north band, a slice, the spine, a slice and the south band take 50 + 90 + 20 + 90 + 12 = 262 um, about 265 um with the margins.
-The aspect ratio is 330 / 265 = 1.25, inside the limit of 1.5.
+The outline follows from the built slice, which is 66.768 by 82.96 um.
+Across, four slices and three channels take 4 x 66.768 + 3 x 10 = 297.07 um, and a side margin of 4 um at each side and the core margin of 1.08 um bring the block to 307.96 um.
+Down, the south band, a slice, the spine, a slice and the north band take 12.15 + 82.96 + 70.2 + 82.96 + 60.21 = 308.48 um, which rounds up to whole rows and, with the core margins, gives 311.31 um.
+The aspect ratio is 1.01, inside the limit of 1.5.
 Channels between columns are 10 um, which is the limit for plain channels.
 
 The north band's height comes from its SRAM row.
@@ -774,7 +781,7 @@ Even with half of them given to power straps, the crossbar uses about a fifth of
 Bumps sit on a 50 um array over the block, starting 25 um in from the lower-left corner, with VDD and VSS alternating as a checkerboard.
 Each bump's pad is taken as 16 um square: it meets every M9 strap of its rail under it along the pad's whole height, and the drop analyses feed it there, at points every 2 um along those straps.
 A pad of one point on each strap made the drop depend on where the pad's centre fell against the M8 straps below it (on run 024, VSS read 4 to 5 mV above VDD everywhere on the die); the chip's pads must therefore be at least 16 um across.
-On a 330 by 265 um outline that gives 7 columns and 5 rows, 35 bumps, and each rail's bumps stand about 71 um apart on the diagonal.
+On the 307.96 by 311.31 um outline that gives 6 columns and 6 rows, 36 bumps (18 for each rail), and each rail's bumps stand about 71 um apart on the diagonal.
 
 The static drop may be 3% per rail at 1.25 times the power-virus load.
 The drops of the two levels add, since a slice hangs from the top's straps, so the 3% is shared as 2.25% for the top and 0.75% for a slice.
