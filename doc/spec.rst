@@ -827,3 +827,6 @@ Changes after the freeze:
   At the top: the lanes' port data gated by their ``req_valid`` pins, and the egress port data by the pick register's valid bit.
   The bench's twelve runs and coverage were run again on both levels, and mutants on the top.
 
+- The register port's core-reset flag taken through a plain ``pxa_sync`` of the synchronized core reset (see Resets), for sign-off's crossing check with each raw reset's entry narrowed to its own synchronizer: ``core_rst_n (asynchronous) to u_reg_port.u_core_ready_sync.rst_out_n (reg_clk)`` had no entry.
+- The TAP's instruction and MBIST start bit latched on the falling edge of TCK (see TAP and MBIST), for the testbench's ``tap_update`` case: ``register STATUS once the start bit is updated, trst_n 6.0 ns after the falling edge in Update-DR (0x04) read 0x00000000, expected 0x00000090``.
+  The bench's runs, coverage and mutants were run again on both changes, and both levels were laid out again.

@@ -415,3 +415,25 @@ Each run has a short record beside this file.
      - 0 (router and deck)
      - 7,919
      - ``025-rebuild-new-machine-eco-ndr``
+   * - 040
+     - 6111b51 (slice inputs), 0ba6ece (views), judged at 2b93ca5
+     - slice
+     - built again from an empty build folder, views written in ``shift`` with the ``scan_en`` arcs; whole ``signoff``: ``SIGNOFF PASS``, 26 passed, every recorded figure equal to run 035's
+     - +41.5 (extracted)
+     - 0
+     - +15.9 (FF, extracted)
+     - 0
+     - 0 (router and deck)
+     - 3,269
+     - ``026-reset-crossing-tap-edge-scan-enable``
+   * - 041
+     - 0ba6ece (register-port core-reset synchronizer, TAP falling-edge updates, ``scan_en`` timed in ``shift``), judged at 51a5600
+     - top
+     - from synthesis on run 040's views; no overflow; detailed route in five passes (19,631, 2,400, 1,337, 28, 0), 861,151 um; whole ``signoff``: ``SIGNOFF PASS``, 29 passed, DRC included, no ECO round; skew across the hierarchy 78.6 ps at SS
+     - +25.2 (extracted)
+     - 0
+     - +3.4 (shift, SS, extracted)
+     - 0
+     - 0 (router and deck)
+     - 7,919
+     - ``026-reset-crossing-tap-edge-scan-enable``

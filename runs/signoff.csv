@@ -29,16 +29,16 @@ shortwing_pxa,bench_virus_end_ns,2616
 shortwing_pxa,bench_virus_start_ns,960
 shortwing_pxa,bench_window_end_ns,3085
 shortwing_pxa,bench_window_start_ns,353
-shortwing_pxa,cell_area_um2,7918.84
+shortwing_pxa,cell_area_um2,7919.26
 shortwing_pxa,core_area_um2,94156.9
 shortwing_pxa,die_area_um2,95487.2
-shortwing_pxa,excepted_endpoints,1877
-shortwing_pxa,exceptions,25
-shortwing_pxa,hold_slack_ns,0.007132
+shortwing_pxa,excepted_endpoints,1854
+shortwing_pxa,exceptions,24
+shortwing_pxa,hold_slack_ns,0.00338
 shortwing_pxa,max_delays_ns,1
 shortwing_pxa,period_ns,1
-shortwing_pxa,power_mw,65.392
-shortwing_pxa,setup_slack_ns,0.007902
-shortwing_pxa,synth_cells,36214
-shortwing_pxa,timed_endpoints,110705
-shortwing_pxa,wire_length_um,879940
+shortwing_pxa,power_mw,65.2004
+shortwing_pxa,setup_slack_ns,0.025171
+shortwing_pxa,synth_cells,36220
+shortwing_pxa,timed_endpoints,120363
+shortwing_pxa,wire_length_um,861152

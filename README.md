@@ -5,11 +5,14 @@ Raster is spread over the dies, so the quads for one screen tile can come from a
 It is one top level, `shortwing_pxa`, with the link ports, eight 256x64 SRAMs for the pending queues, the crossbar, the grant merge and control and test, around eight copies of one hardened partition, the ordering slice `pxa_slice`.
 It targets ASAP7 at 1.0 GHz.
 
-**Both levels end `signoff` in `SIGNOFF PASS`; the design is not closed.** The RTL gates the slices' and lanes' data registers for idle power (8b923fa, a7e96ac; `runs/022`). On that RTL the slice is signed off: run 033 (f241ce2, `runs/023`) ends a whole `signoff` run in `SIGNOFF PASS` (setup +41.5 ps at SS, hold +15.9 ps at FF), and run 035, built again from the checkout on a new machine (55c8843, `runs/025`), repeats it with every figure the same. The top, built from synthesis on the slice's own views (run 036, 55c8843), routed to 0 violations and judged by `signoff` with every check but `drc`, passes `lvs`, `macros` and `slack` in all five modes (setup +3.5 ps at SS, hold +6.6 ps at FF) and every other check that ran, but for one pin over the slew limit (330.3 ps against 320 ps). Its own checks pass for flat timing, IR drop, idle power (12.7% against 15%), SLVT share, MBIST and the scan shift, and miss the skew across the hierarchy at SS (105.7 ps against 100 ps). The ECO's slew step (`make top-eco-slew`, 7cc5368) mends such pins against sign-off's own parasitics: on its first round (run 037) a whole `signoff` run, the DRC deck included, passes every check but `electrical`, where its own new buffer left two pins at 344.5 ps; its second round (run 038: setup +8.0 ps, hold +7.1 ps) ends a whole `signoff` run in `SIGNOFF OPEN`, 28 checks passed, DRC included, with one pin at 325.8 ps on the pending list, again behind the step's own weakest buffers; its third round, which keeps them out (run 039, fecf861), leaves no pin over the limit (worst 299.0 ps at SS), with setup +7.9 ps and hold +7.1 ps, by a `signoff` run of every layout and timing check but `drc`. A whole `signoff` run on run 039 then ends in **`SIGNOFF PASS`** (29 checks, DRC included; `runs/025`). The design is still not closed: the skew across the hierarchy misses on run 039 (106.1 ps at SS against 100 ps), where flat timing passes, and IR drop, idle power, MBIST and the scan shift were last run on run 036.
+**Both levels end a whole `signoff` run in `SIGNOFF PASS` (runs 040 and 041), and every own check passes on them.** Four faults found in run 039's design were mended together and both levels laid out again from an empty build folder (`runs/026`):
+the register port now takes the core reset through a plain synchronizer (c438c1e), the TAP latches its instruction and the MBIST start bit on the falling edge of TCK (c438c1e), the top's `shift` mode times `scan_en` with its 4 ns budget through slice views that carry its arcs (0ba6ece), and the hand-off folder holds the constraints of all five modes (0ba6ece).
+The slice (run 040, judged at 2b93ca5) ends a whole `signoff` run in `SIGNOFF PASS` with every figure of run 035.
+The top (run 041, built at 0ba6ece and judged at 51a5600) routed to 0 violations in five passes, needed no ECO round, and ends a whole `signoff` run in `SIGNOFF PASS` (29 checks, DRC included): setup +25.2 ps at SS, hold +3.4 ps (at SS in `shift`, on a `scan_en` path), worst slew 311 ps against 320 ps, 65.2 mW. Every own check passes on it with run 040's slices, the skew across the hierarchy included (78.6 ps at SS, which runs 036 to 039 had missed).
 
-The RTL is frozen at d159627 (see the specification, "RTL freeze"): from there on, an RTL change needs a reason from a report, a review finding or a failing test. Two changes have been made since, each with its reason: the grant merge's clock gate split per slice (84c3414), and clock gating for idle power (8b923fa, a7e96ac), for the idle power check's 34.4% on run 029. The second changes both levels, so run 029's layouts no longer match the RTL; the slice has been built again on it and signed off (run 033, `runs/023`), and the top has been routed on it (run 032), on a stale slice master (see "Closed and open").
+The RTL is frozen at d159627 (see the specification, "RTL freeze"): from there on, an RTL change needs a reason from a report, a review finding or a failing test. Four changes have been made since, each with its reason: the grant merge's clock gate split per slice (84c3414); clock gating for idle power (8b923fa, a7e96ac), for the idle power check's 34.4% on run 029; the register port's core-reset synchronizer (c438c1e), for `signoff`'s crossing check with each raw reset's entry narrowed to its own synchronizer, which fails on the RTL before it (`runs/026`); and the TAP's falling-edge updates (c438c1e), for the testbench's `tap_update` case, which fails on the TAP before it.
 
-![Top level routed to convergence, run 036 on the clock-gated RTL and the slice's own views: the spine between the slice rows, the north band with the lanes' logic between their SRAMs, and no router violation left; the picture is the routing view that the flow's final report writes (`make top-finish`, `final_routing.webp.png`), copied unchanged](doc/images/top_routed.png)
+![Top level routed to convergence, run 041 on the register-port, TAP and scan-enable changes with run 040's slice views: the spine between the slice rows, the north band with the lanes' logic between their SRAMs, and no router violation left; the picture is the routing view that the flow's final report writes (`make top-finish`, `final_routing.webp.png`), copied unchanged](doc/images/top_routed.png)
 
 ## Targets and results
 
@@ -20,27 +23,27 @@ SS is the slow corner (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 |---|---|---|---|
 | Throughput, tiles spread, batches of 16 | at least 3.95 grants per cycle | 3.961 | bench `workload` (a6f27ef) |
 | Request to grant without contention | at most 10 cycles | 9, checked exactly | bench `latency` (a6f27ef) |
-| Bench runs | all pass | 12 of 12 on the RTL, both levels; again with the split merge gate (84c3414) and with the clock gating on both levels (a7e96ac), figures unchanged | `signoff --only lock,design,bench` (a6f27ef, a7e96ac); `signoff --only lock,design,bench,coverage` (84c3414, a7e96ac) |
-| Bench on netlists | all pass | 12 of 12 on the slice's synthesized and final netlists; every bench run on the top's synthesized and final netlists (`gatesim`, 24 items) | `signoff` gatesim on the slice (`runs/008`) and on runs 024 and 025 (`runs/016`, `runs/017`) |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the same two survivors with the split merge gate and with the clock gating | `signoff --only mutants` (a6f27ef, 84c3414, a7e96ac) |
-| Coverage | 90% of lines and branches | 573 of 573 lines, 270 of 270 branches | `signoff --only coverage` (a7e96ac; a6f27ef read 568 of 568 and 270 of 270) |
+| Bench runs | all pass | 12 runs, 14 tests, all pass on the RTL with the register-port and TAP changes, among them `tap_update` and `reg_reset_phase` (`runs/026`); every test checks the register handshake's bounds | `signoff` on runs 040 and 041 (2b93ca5, 51a5600); `signoff --only lock,design,bench,coverage,mutants` in CI (51a5600) |
+| Bench on netlists | all pass | every bench run on the top's synthesized and final netlists (`gatesim`, 24 items), and through the slice's netlists | `signoff` gatesim on runs 040 and 041 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20, with the same two survivors as before | `signoff --only mutants` in CI (51a5600) and on run 041 |
+| Coverage | 90% of lines and branches | 577 of 577 lines, 272 of 272 branches | `signoff --only coverage` in CI (51a5600) |
 | Slice size | planned 25,000 cells | 25,043 synthesized with the clock gating (a7e96ac); 25,210 before | run 031 (`runs/022`); `runs/001` (a09dfed) |
 | Top size | planned 16,000 cells | 36,332 synthesized (slices and SRAMs as macros); 47,228 standard cells (7,329 um2) at global route in run 024, of them 1,443 clock balance buffers and 3,904 hold buffers | `signoff --only size` passes on run 024; `runs/016` |
 | Whole block | about 216,000 cells | 219,641 cells by sign-off's count over both levels; 269,521 standard cells routed with the slices' and the top's tree, hold and repair buffers (8 x 27,413 slice + 50,217 top), physical-only cells left out | `signoff` on run 029 (`runs/021`); `make slvt-share` on run 029 |
 | Slice outline | 58% utilization, aspect at most 1.3 | 57.7%, 66.9 x 83.2 um, 1.24 | `runs/004` (a09dfed) |
 | Block outline | aspect at most 1.5, channels at most 10 um | 307.96 x 311.31 um, 1.011; channels 9.86 um; spine 70.20 um, north band 60.21 um | `scripts/check_floorplan.py` on run 024's floorplan (e16c3ff) |
 | Top placed timing (trial goal) | WNS no worse than -50 ps at SS | +58.4 ps, TNS 0 (run 014, with the flow's setup repair run in memory); run 009 read -170.9 ps before that repair and +1.9 ps after | `make top-timing` (`runs/009`, `runs/013`) |
-| Core clock 1.0 GHz, slice | setup and hold met in every mode, SS and FF, extracted | with the clock gating and the scan-enable split, run 033: setup +41.5 ps (SS), hold +15.9 ps (FF), worst slew 283.2 ps (TT) against 320 ps, and a whole `signoff` run ends in `SIGNOFF PASS`; run 035, built again from the checkout on a new machine, gives the same figures and the same verdict. Before the gating, run 029: +1.3 and +14.4 ps, `SIGNOFF PASS` | `signoff run signoff/pxa_slice.toml --record` on run 033 (f241ce2, `runs/023`), run 035 (55c8843, `runs/025`) and run 029 (3d63203, `runs/020`) |
+| Core clock 1.0 GHz, slice | setup and hold met in every mode, SS and FF, extracted | run 040, built again from an empty build folder with views written in `shift` (scan_en arcs kept): setup +41.5 ps (SS), hold +15.9 ps (FF), and a whole `signoff` run ends in `SIGNOFF PASS`, every recorded figure equal to runs 033 and 035 | `signoff run signoff/pxa_slice.toml --record` on run 040 (2b93ca5, `runs/026`), run 035 (55c8843, `runs/025`) and run 033 (f241ce2, `runs/023`) |
 | Slice clock skew and slew | skew within the hierarchy's 100 ps, slew at most 60 ps | 25.0 ps skew, 24.7 ps slew, 250 ps latency | `runs/008` |
-| Core clock 1.0 GHz, top | setup and hold met in every mode, SS and FF, extracted | run 036 on the clock-gated RTL and the slice's own views: setup +3.5 ps (SS) and hold +6.6 ps (FF), met in all five modes; after the ECO's slew rounds +3.6 and +6.5 ps (run 037), +8.0 and +7.1 ps (run 038) and +7.9 and +7.1 ps (run 039, no pin over the slew limit). Flat timing of both levels on run 036: met in every mode at both corners (hold +6.6 ps at FF) | `signoff --only` (all but `drc`) on run 036 at 55c8843 and `signoff` on runs 037 and 038 at 7cc5368 and on run 039 at fecf861 (`runs/025`); `make flat-timing` on runs 036 and 038 |
-| Core skew across the hierarchy | at most 100 ps | run 036's top with run 035's slices: 105.7 ps (SS), **missed**, and 70.7 ps (FF); the 135 registers under 482 ps are lane 3's prefetch slots. Run 032: 76.2 and 64.2 ps; run 029: 77.7 and 65.6 ps | `make clock-skew` on run 036 (`runs/025`), run 032 (`runs/023`) and run 029 (`runs/020`) |
-| SLVT share | at most 32% of cells | 17.9% of 266,989 cells over run 036's top and run 035's slices; run 029: 22.6% slice, 12.5% top, 20.7% overall | `make slvt-share` on runs 036 and 029 |
-| Scan chains | 32, longest within 3% of mean | 32 chains of 900 and 901 flops with 34 lockup latches (top segments ahead of the slices' 4 x 604-605); all 32 shift through run 036's final netlists (1,029 shift cycles, 0 failing), as through run 029's, and the broken case fails on exactly its two chains | `make top-scan-sim` on run 036 (and runs 029, 024, 025), `make top-scan-broken` on run 024 |
-| Four-state reset | no control output unknown after reset | none unknown, on the RTL and on the synthesized netlists | `make reset-xcheck` on run 024's netlists |
-| Static IR drop | 3% per rail at 1.25 x virus load, top plus slice | run 036's top with run 035's slices: VDD 11.73 mV (1.68%), VSS 12.03 mV (1.72%) at u_slice2; run 029: 1.68% and 1.72% | `make ir-drop` on runs 036 and 029; `signoff` `ir` passes on run 036 |
-| Idle standard-cell power | at most 15% of the workload's | with the clock gating, on run 036's routed top and run 035's slices: 12.7% (10.34 of 81.31 mW, typical), passes; the top's clock tree draws 4.45 mW of it. Run 032: 13.4%; run 029, before the gating: 34.4% | `make idle-power` on run 036 (`runs/025`), run 032 (`runs/023`) and run 029 (`runs/021`) |
-| MBIST through the TAP on the netlist | passes | passes on run 036's final top netlist with run 035's slices, as on runs 024, 025, 029 and 032 | `make mbist-netlist` on run 036 |
-| DRC, LVS, antennas | clean | slice: 0 in judged rules, LVS clean, no antenna violation (runs 008, 033, 035); top (run 029): the router ends with 0 violations, `signoff` `routing` and `lvs` pass, and `drc` passes: no marker in its judged rules on the 199 of 992 windows that sign-off draws (122,802 markers lie in 18 rules that sign-off leaves unjudged, as stock blocks break them too); the kit has no antenna rules (`antenna` N/A); top (runs 037 and 038, the ECO's rounds on run 036): `routing`, `lvs`, `macros` and `drc` pass, no marker in the judged rules on the 199 windows (121,957 in 19 unjudged rules on run 038) | `runs/008`, `runs/025`; `signoff` on run 029 (`runs/021`; `drc` alone, 2 jobs, 2 h 35 min); `signoff` on runs 036, 037 and 038 (`runs/025`) |
+| Core clock 1.0 GHz, top | setup and hold met in every mode, SS and FF, extracted | run 041: setup +25.2 ps (SS, `dd1_gnt_data[6]`), hold +3.4 ps (SS, `shift`) and +4.2 ps (FF), met in all five modes, `shift` now timing `scan_en` (worst `scan_en` setup path +3.91 ns at SS, hold +3.4 ps at SS); no pin over the slew limit, so no ECO round. Flat timing of both levels on run 041: met in every mode at both corners (func: setup +33.3 ps at SS, hold +4.2 ps at FF) | `signoff` on run 041 (built at 0ba6ece, judged at 51a5600, `runs/026`); `make flat-timing` on run 041 |
+| Core skew across the hierarchy | at most 100 ps | run 041's top with run 040's slices: 78.6 ps (SS) and 60.6 ps (FF), passes; run 036 had read 105.7 ps at SS | `make clock-skew` on run 041 (`runs/026`) and run 036 (`runs/025`) |
+| SLVT share | at most 32% of cells | 17.9% of 267,068 cells over run 041's top and run 040's slices | `make slvt-share` on run 041 |
+| Scan chains | 32, longest within 3% of mean | 32 chains of 900 and 901 flops with 35 lockup latches; all 32 shift through run 041's final netlists (1,029 shift cycles, 0 failing) | `make top-scan-sim` on run 041; `make top-scan-broken` on run 024 |
+| Four-state reset | no control output unknown after reset | none unknown, on the RTL and on run 041's synthesized netlists | `make reset-xcheck` on run 041 |
+| Static IR drop | 3% per rail at 1.25 x virus load, top plus slice | run 041's top with run 040's slices: VDD 11.70 mV (1.67%), VSS 12.00 mV (1.71%) at u_slice2; `signoff` `ir` at the workload: 0.72% and 0.78% | `make ir-drop` on run 041; `signoff` on run 041 |
+| Idle standard-cell power | at most 15% of the workload's | run 041's top with run 040's slices: 12.9% (10.47 of 80.95 mW, typical), passes; the top's clock tree draws 4.52 mW of it. Run 036: 12.7%; run 029, before the gating: 34.4% | `make idle-power` on run 041 (`runs/026`), run 036 (`runs/025`) and run 029 (`runs/021`) |
+| MBIST through the TAP on the netlist | passes | passes on run 041's final top netlist with run 040's slices, with the TAP's falling-edge updates | `make mbist-netlist` on run 041 |
+| DRC, LVS, antennas | clean | slice: 0 in judged rules, LVS clean (runs 008, 033, 035, 040); top (run 041): the router ends with 0 violations, `signoff` `routing` and `lvs` pass, and `drc` passes with no marker in its judged rules on the 199 of 992 windows that sign-off draws (121,239 markers lie in rules that sign-off leaves unjudged, as stock blocks break them too); the kit has no antenna rules (`antenna` N/A) | `signoff` on runs 040 and 041 (`runs/026`) |
 
 ## Closed and open
 
@@ -63,10 +66,12 @@ Closed at this commit:
 * Static IR drop on both rails within 3% at 1.25 times the virus load, top and slice together, on run 024 with each bump fed as its 16 um pad along the straps under it (f616516, `runs/017`), and again on run 025: VDD 1.78%, VSS 1.70%. Fed at one point a strap, VSS had read 4 to 5 mV over VDD everywhere on the die, from where the pad's centre fell against the M8 straps below.
 * The top's core clock in three parts (specification, "Core clock tree"): a trunk of our own with taps by band and kind, the tree builder below the taps and gates only, and a balance step after it, now with the three clock corrections ahead of the balance. Routed to convergence and extracted on run 029 (3d63203, `runs/020`), it reaches all registers of the hierarchy over 77.7 ps at SS and 65.6 ps at FF (`make clock-skew` passes; run 025 read 120.3 and 88.8 ps), where the stock tree had given 510 ps on placement parasitics.
 
+* The top on the register-port, TAP and scan-enable changes (run 041, built at 0ba6ece from an empty build folder, `runs/026`): global route with no overflow, detailed route in five passes and 2 h 00 min with 12 threads (19,631, 2,400, 1,337, 28, 0), 861,151 um of wire. A whole `signoff` run ends in `SIGNOFF PASS`, 29 checks passed with DRC (no marker in the judged rules on the 199 windows drawn), `crossings` with each raw reset narrowed to its own synchronizer, `slack` in all five modes with `scan_en` timed in `shift`, `electrical` (worst slew 311 ps), `ir` (0.78%), `power` (65.2 mW) and `levels` on run 040. The ECO's slew rounds (`scripts/top_eco_slew_rounds.sh`, run by `make signoff`) have nothing to mend on it, since `electrical` passes on the flow's own layout.
+* Own checks on run 041 with run 040's slices: flat timing in every mode at both corners, the skew across the hierarchy (78.6 ps at SS, 60.6 ps at FF), SLVT share (17.9%), four-state reset on the RTL and the netlists, the scan shift through all 32 chains, IR drop at 1.25 times the virus load (VDD 1.67%, VSS 1.71%), idle power (12.9% of the workload's standard-cell power) and MBIST through the TAP on the final netlists.
+* The hand-off folder of run 041 (`make top-handoff`): GDS, LEF, Liberty at SS, TT and FF (one corner per session), netlist, SPEF, the scan description and one SDC for each of `func`, `shift`, `capture`, `mbist` and `tap`, as read on the routed layout.
+
 Open:
 
-* The top on the clock gating, built from synthesis on the slice's own views (run 036 at 55c8843, `runs/025`; the same layout as run 034, whose judging the last machine's end cut off): global route in 45 minutes, detailed route in seven passes and 2 h 01 min with 12 threads. `signoff` without `drc`: `lvs`, `macros` and `slack` pass in every mode (setup +3.5 ps at SS on lane 3's prefetch slot gate, hold +6.6 ps at FF), and every other check that ran but `electrical`: one pin over the slew limit, `u_grant_merge/port_data[89]` D at 330.3 ps at SS, the only load of a gate 100 um away. The ECO's slew step (`make top-eco-slew`) mends such pins against sign-off's parasitics: run 037 mended it and left two pins at 344.5 ps behind its own BUFx2 on `watermark[11]`, sized on the placement estimate of a net not yet routed, and otherwise passes a whole `signoff` run, the DRC deck and `routing` included; run 038 (30% to spare) left one at 325.8 ps behind two of its BUFx2 and ends a whole run in `SIGNOFF OPEN`; run 039, with BUFx2 kept out, leaves none (worst 299.0 ps) and ends a whole `signoff` run in `SIGNOFF PASS` (`runs/025`). On it, flat timing passes in every mode and the skew across the hierarchy misses (106.1 ps at SS), and `make top-handoff TOP_HANDOFF_VARIANT=eco_slew3` writes its hand-off folder; IR drop, idle power, MBIST and the scan shift have not been run on it (they pass on run 036).
-* The core skew across the hierarchy misses at SS on run 036: 105.7 ps against 100 ps (70.7 ps at FF passes). All 135 registers under 482 ps are lane 3's prefetch slots, behind their slot gates, which the clock balance after the tree had estimated with every other register at 563.0 to 592.9 ps; why its estimate for them is about 90 ps late is still to be found (run 032 read 76.2 ps).
 * The routed ECO's route: run 030's (`runs/021`) kept 2,074 spacing markers on M1 through every pass and was stopped. On the slice, the ECO's routing steps with no edit at all leave 52 such markers on the clock roots' standing wires, which carry a non-default rule, and none with the rule set aside for the route (`make slice-eco-probe`, `runs/025`); `flow/top/eco.tcl` now sets it aside on every net whose wires stand and puts it back afterwards, and run 037's route on the top converged in four passes. That run 030's markers were of this kind is likely but was not shown on its database. The timing step's hold repair against run 029 had put in 625 hold buffers; it has not been run again.
 * The ECO's read of sign-off's SPEF finds 268 lines in each corner's file, on the tree builder's cloned clock gates (`clone_1_u_grant_merge/...`) and their nets, naming unknown nets and instances (STA-1648, STA-1650), since their names hold a `/` that the database reader takes as a hierarchy divider, so the ECO times those nets without parasitics; sign-off's own timing log on run 029 (func, SS) has no such warning.
 * Weaknesses of the clock balance, found by reasoning and by run 016's reports: its buffers (1,443 in run 024) sit below the taps, on branches that two registers do not share, so the 5% derates cost the paths between groups more than on a tree of common trunks; they toggle every cycle, so they add to the idle power; and the targets come from one wire estimate (above).
@@ -75,7 +80,10 @@ Open:
 * Two mutants survive within the bars: a term of the slice's clock-gate enable (`credit_away`), which with the returning credit also in the enable changes no register that a port can see, and the reset term of a lane's queue gate, which changes power only.
 * Top synthesis gives 36,332 standard cells against the planned 16,000 (spine registers and 128 grant FIFO entries); `signoff`'s size check passes it.
 
-**Signed off by `signoff`, not closed.** `pxa_slice` (run 035) and `shortwing_pxa` (run 039, the ECO's third slew round) each end a whole `signoff` run in `SIGNOFF PASS`; the own check of skew across the hierarchy misses (106.1 ps at SS on run 039) and is on `signoff/pending`; IR drop, idle power, MBIST and the scan shift have not yet read run 039.
+* A probe of `reg_reset_phase` with `core_ready` tied to 1 passes every bench run: within the interface's reset rule (at least 8 cycles with the clock running) the core's done level clears before the fourth `reg_clk` edge, so the bench cannot tell the flag's part from the done level's. The bench also cannot show the metastable split that the synchronizer removes, so `signoff`'s crossing check is the test for that change (`runs/026`).
+* `designs/shortwing_pxa.json` is an input of the top's synthesis rule, so a change to the bench's list of runs makes every top stage stale. It did so once in this round, and `make top-handoff` began to build the top again before it was stopped at global placement (`runs/026`).
+
+**Signed off by `signoff`, and every own check passes.** `pxa_slice` (run 040) and `shortwing_pxa` (run 041) each end a whole `signoff` run in `SIGNOFF PASS`, and the pending list is empty. The items above under "Open" are weaknesses and earlier runs' questions, none of them a miss of run 041.
 
 ## Layout of the repository
 
@@ -109,6 +117,7 @@ The project needs the machine's installed tools: OpenROAD-flow-scripts with Open
 | `make scan`, `make mbist-description` | scan chain descriptions with shift simulations, and the MBIST description |
 | `make own-checks`, `make final-checks` | the project's own checks (reset, SLVT share, skew, flat timing; IR drop, idle power, MBIST on the netlist) |
 | `make top-eco-clock`, `make top-eco` | the ECO on the routed top: the clock step, and the timing step, which mends the slow clock nets itself and may start from the flow's final database (`TOP_ECO_BASE`); each against the parasitics of a sign-off run on its base (`ECO_SPEF_DIR`) |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and every own check |
+| `make top-eco-slew` | one slew round on the routed top against sign-off's parasitics of its base (`ECO_SPEF_DIR`, `TOP_ECO_SLEW_BASE`, `TOP_ECO_SLEW_VARIANT`, `ECO_SLEW_MARGIN`) |
+| `make signoff` | both levels from a clean checkout to GDS, the ECO's slew rounds on the top while `electrical` fails (`scripts/top_eco_slew_rounds.sh`, up to three), the hand-off of the variant that passes, `signoff run` on each level, and every own check on that variant |
 
 The test command that CI runs is `make test`.
