@@ -3,10 +3,6 @@
 SIGNOFF_RUNS = $(CURDIR)/build/signoff_runs
 SIGNOFF_JOBS ?= 8
 
-# The top that sign-off and the own checks read: the flow's final database or the ECO round that passed
-TOP_SIGNED_VARIANT = $(CURDIR)/build/shortwing_pxa/eco_slew_variant
-TOP_SIGNED_RESULTS = build/shortwing_pxa/results/asap7/shortwing_pxa/$$(cat $(TOP_SIGNED_VARIANT))
-
 # make -n still runs the steps' own make commands to list them, so logs and verdicts are then thrown away.
 SIGNOFF_DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 SIGNOFF_VERDICTS = $(if $(SIGNOFF_DRY_RUN),/dev/null,$(SIGNOFF_RUNS)/verdicts.txt)
@@ -39,26 +35,23 @@ signoff:
 	mkdir -p $(SIGNOFF_RUNS)
 	rm -f $(SIGNOFF_VERDICTS)
 
-# Slice to GDS and its views, then the top to GDS, the ECO's slew rounds on it against sign-off's parasitics
-# (scripts/top_eco_slew_rounds.sh, which names the variant that passes), and that variant's hand-off
+# Slice to GDS and its hand-off, then the top to GDS and its hand-off
 	$(call signoff_step,build-pxa_slice,$(MAKE) --no-print-directory slice-finish && $(MAKE) --no-print-directory slice-handoff)
-	$(call signoff_step,build-shortwing_pxa,$(MAKE) --no-print-directory top-finish)
-	$(call signoff_step,eco-slew-rounds,SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash scripts/top_eco_slew_rounds.sh)
-	$(call signoff_step,handoff-shortwing_pxa,$(MAKE) --no-print-directory top-handoff TOP_HANDOFF_VARIANT=$$(cat $(TOP_SIGNED_VARIANT)))
+	$(call signoff_step,build-shortwing_pxa,$(MAKE) --no-print-directory top-finish && $(MAKE) --no-print-directory top-handoff)
 
 # Sign-off, slice first
 	$(call signoff_level,pxa_slice)
-	$(call signoff_level,shortwing_pxa,-D top_results=$(TOP_SIGNED_RESULTS))
+	$(call signoff_level,shortwing_pxa)
 
 # Own checks on the final databases
-	$(call signoff_step,reset-xcheck,$(MAKE) --no-print-directory reset-xcheck TOP_RESULTS=$(CURDIR)/$(TOP_SIGNED_RESULTS))
-	$(call signoff_step,slvt-share,$(MAKE) --no-print-directory slvt-share TOP_RESULTS=$(CURDIR)/$(TOP_SIGNED_RESULTS))
-	$(call signoff_step,clock-skew,$(MAKE) --no-print-directory clock-skew TOP_RESULTS=$(CURDIR)/$(TOP_SIGNED_RESULTS))
-	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing TOP_RESULTS=$(CURDIR)/$(TOP_SIGNED_RESULTS))
-	$(call signoff_step,ir-drop,$(MAKE) --no-print-directory ir-drop TOP_RESULTS=$(CURDIR)/$(TOP_SIGNED_RESULTS))
-	$(call signoff_step,idle-power,$(MAKE) --no-print-directory idle-power TOP_RESULTS=$(CURDIR)/$(TOP_SIGNED_RESULTS))
-	$(call signoff_step,mbist-netlist,$(MAKE) --no-print-directory mbist-netlist TOP_RESULTS=$(CURDIR)/$(TOP_SIGNED_RESULTS))
-	$(call signoff_step,scan,$(MAKE) --no-print-directory scan TOP_RESULTS=$(CURDIR)/$(TOP_SIGNED_RESULTS))
+	$(call signoff_step,reset-xcheck,$(MAKE) --no-print-directory reset-xcheck)
+	$(call signoff_step,slvt-share,$(MAKE) --no-print-directory slvt-share)
+	$(call signoff_step,clock-skew,$(MAKE) --no-print-directory clock-skew)
+	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing)
+	$(call signoff_step,ir-drop,$(MAKE) --no-print-directory ir-drop)
+	$(call signoff_step,idle-power,$(MAKE) --no-print-directory idle-power)
+	$(call signoff_step,mbist-netlist,$(MAKE) --no-print-directory mbist-netlist)
+	$(call signoff_step,scan,$(MAKE) --no-print-directory scan)
 	$(call signoff_step,floorplan-check,$(MAKE) --no-print-directory floorplan-check)
 
 # Each check's own bad input, which it must still reject

@@ -66,7 +66,7 @@ Closed at this commit:
 * Static IR drop on both rails within 3% at 1.25 times the virus load, top and slice together, on run 024 with each bump fed as its 16 um pad along the straps under it (f616516, `runs/017`), and again on run 025: VDD 1.78%, VSS 1.70%. Fed at one point a strap, VSS had read 4 to 5 mV over VDD everywhere on the die, from where the pad's centre fell against the M8 straps below.
 * The top's core clock in three parts (specification, "Core clock tree"): a trunk of our own with taps by band and kind, the tree builder below the taps and gates only, and a balance step after it, now with the three clock corrections ahead of the balance. Routed to convergence and extracted on run 029 (3d63203, `runs/020`), it reaches all registers of the hierarchy over 77.7 ps at SS and 65.6 ps at FF (`make clock-skew` passes; run 025 read 120.3 and 88.8 ps), where the stock tree had given 510 ps on placement parasitics.
 
-* The top on the register-port, TAP and scan-enable changes (run 041, built at 0ba6ece from an empty build folder, `runs/026`): global route with no overflow, detailed route in five passes and 2 h 00 min with 12 threads (19,631, 2,400, 1,337, 28, 0), 861,151 um of wire. A whole `signoff` run ends in `SIGNOFF PASS`, 29 checks passed with DRC (no marker in the judged rules on the 199 windows drawn), `crossings` with each raw reset narrowed to its own synchronizer, `slack` in all five modes with `scan_en` timed in `shift`, `electrical` (worst slew 311 ps), `ir` (0.78%), `power` (65.2 mW) and `levels` on run 040. The ECO's slew rounds (`scripts/top_eco_slew_rounds.sh`, run by `make signoff`) have nothing to mend on it, since `electrical` passes on the flow's own layout.
+* The top on the register-port, TAP and scan-enable changes (run 041, built at 0ba6ece from an empty build folder, `runs/026`): global route with no overflow, detailed route in five passes and 2 h 00 min with 12 threads (19,631, 2,400, 1,337, 28, 0), 861,151 um of wire. A whole `signoff` run ends in `SIGNOFF PASS`, 29 checks passed with DRC (no marker in the judged rules on the 199 windows drawn), `crossings` with each raw reset narrowed to its own synchronizer, `slack` in all five modes with `scan_en` timed in `shift`, `electrical` (worst slew 311 ps), `ir` (0.78%), `power` (65.2 mW) and `levels` on run 040. `electrical` passes on the flow's own layout, so it needs no ECO round.
 * Own checks on run 041 with run 040's slices: flat timing in every mode at both corners, the skew across the hierarchy (78.6 ps at SS, 60.6 ps at FF), SLVT share (17.9%), four-state reset on the RTL and the netlists, the scan shift through all 32 chains, IR drop at 1.25 times the virus load (VDD 1.67%, VSS 1.71%), idle power (12.9% of the workload's standard-cell power) and MBIST through the TAP on the final netlists.
 * The hand-off folder of run 041 (`make top-handoff`): GDS, LEF, Liberty at SS, TT and FF (one corner per session), netlist, SPEF, the scan description and one SDC for each of `func`, `shift`, `capture`, `mbist` and `tap`, as read on the routed layout.
 
@@ -84,6 +84,12 @@ Open:
 * `designs/shortwing_pxa.json` is an input of the top's synthesis rule, so a change to the bench's list of runs makes every top stage stale. It did so once in this round, and `make top-handoff` began to build the top again before it was stopped at global placement (`runs/026`).
 
 **Signed off by `signoff`, and every own check passes.** `pxa_slice` (run 040) and `shortwing_pxa` (run 041) each end a whole `signoff` run in `SIGNOFF PASS`, and the pending list is empty. The items above under "Open" are weaknesses and earlier runs' questions, none of them a miss of run 041.
+
+### ECO scripts that run 041 does not need
+
+They stay in the tree, outside `make signoff` and CI, and each names the commit and run at which it last ran:
+the ECO's clock and timing steps (`make top-eco-clock`, `make top-eco`, `flow/top/eco.tcl`) at bc728e4 on run 030 (`runs/021`); its slew step (`make top-eco-slew`) at 7cc5368 and fecf861 on runs 037 to 039 (`runs/025`); the route probe on the slice (`make slice-eco-probe`) at 1787034 (`runs/025`).
+`scripts/top_eco_slew_rounds.sh` (d5901d4) chains slew rounds while `electrical` fails; it has not been run, since no layout has needed it since it was written.
 
 ## Layout of the repository
 
@@ -117,7 +123,7 @@ The project needs the machine's installed tools: OpenROAD-flow-scripts with Open
 | `make scan`, `make mbist-description` | scan chain descriptions with shift simulations, and the MBIST description |
 | `make own-checks`, `make final-checks` | the project's own checks (reset, SLVT share, skew, flat timing; IR drop, idle power, MBIST on the netlist) |
 | `make top-eco-clock`, `make top-eco` | the ECO on the routed top: the clock step, and the timing step, which mends the slow clock nets itself and may start from the flow's final database (`TOP_ECO_BASE`); each against the parasitics of a sign-off run on its base (`ECO_SPEF_DIR`) |
-| `make top-eco-slew` | one slew round on the routed top against sign-off's parasitics of its base (`ECO_SPEF_DIR`, `TOP_ECO_SLEW_BASE`, `TOP_ECO_SLEW_VARIANT`, `ECO_SLEW_MARGIN`) |
-| `make signoff` | both levels from a clean checkout to GDS, the ECO's slew rounds on the top while `electrical` fails (`scripts/top_eco_slew_rounds.sh`, up to three), the hand-off of the variant that passes, `signoff run` on each level, and every own check on that variant |
+| `make top-eco-slew`, `scripts/top_eco_slew_rounds.sh` | one slew round on the routed top against sign-off's parasitics of its base (`ECO_SPEF_DIR`, `TOP_ECO_SLEW_BASE`, `TOP_ECO_SLEW_VARIANT`, `ECO_SLEW_MARGIN`), and a script that runs such rounds while `electrical` fails |
+| `make signoff` | both levels from a clean checkout to GDS with their hand-off folders, `signoff run` on each, and every own check |
 
 The test command that CI runs is `make test`.
