@@ -32,9 +32,10 @@ Changes
 * 0ba6ece: the top's ``shift`` mode leaves ``scan_en`` free with input delays of 0 and 4 ns; the slice's Liberty
   views are written in its ``shift`` mode, which keeps the ``scan_en`` arcs; both hand-off targets write one
   SDC per mode.
-* d5901d4: ``make signoff`` runs the ECO's slew rounds (``scripts/top_eco_slew_rounds.sh``) and signs off the
-  variant that passes; the top's placement rule now finds the slice's scan description in an empty build folder
-  (the first ``make top-finish`` of this session stopped there).
+* d5901d4: ``scripts/top_eco_slew_rounds.sh`` chains the ECO's slew rounds while ``electrical`` fails, and the
+  top's placement rule now finds the slice's scan description in an empty build folder (the first
+  ``make top-finish`` of this round stopped there). d5901d4 also put the rounds into ``make signoff``; since run
+  041 needs none, 1a46535 takes them out again and leaves the script in the tree.
 * 2b93ca5: the testbench cases ``tap_update`` and ``reg_reset_phase``, and handshake checks in every test.
 
 Failing before, passing after
@@ -141,8 +142,7 @@ to 861,151 um of wire. ``signoff run signoff/shortwing_pxa.toml --record`` (8 jo
 
 In ``shift``, which now times ``scan_en``, the worst ``scan_en`` setup path has +3.91 ns at SS
 (``u_grant_merge/port_data[0]``), and the worst hold path of the mode is a ``scan_en`` path at +3.4 ps (SS).
-``electrical`` passes on the flow's own layout, so ``scripts/top_eco_slew_rounds.sh`` has nothing to mend;
-it was not run on this layout, since the whole sign-off run gave the same answer.
+``electrical`` passes on the flow's own layout, so no ECO round was run.
 
 Own checks on run 041 with run 040's slices: flat timing passes in every mode at both corners (func: setup
 +33.3 ps at SS, hold +4.2 ps at FF; shift: +489.7 ps and +4.2 ps); the skew across the hierarchy is 78.6 ps at SS
@@ -167,8 +167,7 @@ takes the routed database as current, and the hand-off was written from it.
 Not run
 -------
 
-* The ECO rounds script on a layout that needs a round: it was written for ``make signoff`` and checked by
-  ``make -n signoff`` only.
+* ``scripts/top_eco_slew_rounds.sh``: no layout has needed it, so it has not been run.
 * ``make signoff`` as a whole on an empty build folder: the stages were run one by one as above.
 * The DRC deck ran on 199 of the 992 windows that sign-off draws (121,239 markers lie in rules that sign-off
   leaves unjudged).
