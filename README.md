@@ -28,7 +28,7 @@ SS is the slow corner (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20, with the same two survivors as before | `signoff --only mutants` in CI (51a5600) and on run 041 |
 | Coverage | 90% of lines and branches | 577 of 577 lines, 272 of 272 branches | `signoff --only coverage` in CI (51a5600) |
 | Slice size | planned 25,000 cells | 25,043 synthesized with the clock gating (a7e96ac); 25,210 before | run 031 (`runs/022`); `runs/001` (a09dfed) |
-| Top size | planned 16,000 cells | 36,332 synthesized (slices and SRAMs as macros); 47,228 standard cells (7,329 um2) at global route in run 024, of them 1,443 clock balance buffers and 3,904 hold buffers | `signoff --only size` passes on run 024; `runs/016` |
+| Top size | planned 16,000 cells | 36,220 synthesized on run 041's RTL (slices and SRAMs as macros); `signoff` `size` passes; 7,919 um2 of standard cells routed in run 041 | `signoff` on run 041 (`runs/026`) |
 | Whole block | about 216,000 cells | 219,641 cells by sign-off's count over both levels; 269,521 standard cells routed with the slices' and the top's tree, hold and repair buffers (8 x 27,413 slice + 50,217 top), physical-only cells left out | `signoff` on run 029 (`runs/021`); `make slvt-share` on run 029 |
 | Slice outline | 58% utilization, aspect at most 1.3 | 57.7%, 66.9 x 83.2 um, 1.24 | `runs/004` (a09dfed) |
 | Block outline | aspect at most 1.5, channels at most 10 um | 307.96 x 311.31 um, 1.011; channels 9.86 um; spine 70.20 um, north band 60.21 um | `scripts/check_floorplan.py` on run 024's floorplan (e16c3ff) |
@@ -65,7 +65,6 @@ Closed at this commit:
 * Equivalence of the routed top (run 024 at b23e67b, and again in run 025's sign-off): `equiv` proves all 2,760 macro inputs against the synthesized netlist and `rtl` all 10,148 registers against the RTL, in functional mode with `scan_en` at 0 and the slices' scan inputs held at 0, since the top's `scan_en` holds the slices' own scan enables low and the stitch rewires their scan inputs (`signoff --only equiv`, `--only rtl`).
 * Static IR drop on both rails within 3% at 1.25 times the virus load, top and slice together, on run 024 with each bump fed as its 16 um pad along the straps under it (f616516, `runs/017`), and again on run 025: VDD 1.78%, VSS 1.70%. Fed at one point a strap, VSS had read 4 to 5 mV over VDD everywhere on the die, from where the pad's centre fell against the M8 straps below.
 * The top's core clock in three parts (specification, "Core clock tree"): a trunk of our own with taps by band and kind, the tree builder below the taps and gates only, and a balance step after it, now with the three clock corrections ahead of the balance. Routed to convergence and extracted on run 029 (3d63203, `runs/020`), it reaches all registers of the hierarchy over 77.7 ps at SS and 65.6 ps at FF (`make clock-skew` passes; run 025 read 120.3 and 88.8 ps), where the stock tree had given 510 ps on placement parasitics.
-
 * The top on the register-port, TAP and scan-enable changes (run 041, built at 0ba6ece from an empty build folder, `runs/026`): global route with no overflow, detailed route in five passes and 2 h 00 min with 12 threads (19,631, 2,400, 1,337, 28, 0), 861,151 um of wire. A whole `signoff` run ends in `SIGNOFF PASS`, 29 checks passed with DRC (no marker in the judged rules on the 199 windows drawn), `crossings` with each raw reset narrowed to its own synchronizer, `slack` in all five modes with `scan_en` timed in `shift`, `electrical` (worst slew 311 ps), `ir` (0.78%), `power` (65.2 mW) and `levels` on run 040. `electrical` passes on the flow's own layout, so it needs no ECO round.
 * Own checks on run 041 with run 040's slices: flat timing in every mode at both corners, the skew across the hierarchy (78.6 ps at SS, 60.6 ps at FF), SLVT share (17.9%), four-state reset on the RTL and the netlists, the scan shift through all 32 chains, IR drop at 1.25 times the virus load (VDD 1.67%, VSS 1.71%), idle power (12.9% of the workload's standard-cell power) and MBIST through the TAP on the final netlists.
 * The hand-off folder of run 041 (`make top-handoff`): GDS, LEF, Liberty at SS, TT and FF (one corner per session), netlist, SPEF, the scan description and one SDC for each of `func`, `shift`, `capture`, `mbist` and `tap`, as read on the routed layout.
@@ -78,8 +77,7 @@ Open:
 * The slice's fast-corner hold margin was thin (+2.8 ps) and flat timing on run 025 read -1.6 ps on slice scan inputs; the slice now keeps 20 ps of hold margin, and run 029's slice signs off with +14.4 ps of hold at FF, but its setup margin fell to +1.3 ps at SS on an input port's path (`req_first[0]`); with the clock gating the slice reads +42.6 and +39.4 ps (runs 031 and 032). Flat timing on run 029 first read -135.8 ps on the half-cycle path from the top's `scan_lockup_7` into `u_slice0`'s scan input, a path the at-speed constraints declare false; the flat read had dropped that exception, which named hierarchical pins as endpoints, with a warning the check passed over. The exception now names them as through points in the flat read, the check fails on such a warning, and the path is excepted in both reads (`runs/021`).
 * The bench's virus run has all four ports granting in 971 of its 1,656 cycles, so it is lighter than "all ports full".
 * Two mutants survive within the bars: a term of the slice's clock-gate enable (`credit_away`), which with the returning credit also in the enable changes no register that a port can see, and the reset term of a lane's queue gate, which changes power only.
-* Top synthesis gives 36,332 standard cells against the planned 16,000 (spine registers and 128 grant FIFO entries); `signoff`'s size check passes it.
-
+* Top synthesis gives 36,220 standard cells (run 041) against the planned 16,000 (spine registers and 128 grant FIFO entries); `signoff`'s size check passes it.
 * A probe of `reg_reset_phase` with `core_ready` tied to 1 passes every bench run: within the interface's reset rule (at least 8 cycles with the clock running) the core's done level clears before the fourth `reg_clk` edge, so the bench cannot tell the flag's part from the done level's. The bench also cannot show the metastable split that the synchronizer removes, so `signoff`'s crossing check is the test for that change (`runs/026`).
 * `designs/shortwing_pxa.json` is an input of the top's synthesis rule, so a change to the bench's list of runs makes every top stage stale. It did so once in this round, and `make top-handoff` began to build the top again before it was stopped at global placement (`runs/026`).
 
