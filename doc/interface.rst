@@ -201,9 +201,9 @@ After core reset ends the block returns all 512 credits on ``*_req_credit``, one
 From then on the block returns:
 
 * an export request's credit when the request leaves the pending queue, or its bypass, for a slice;
-* a retire mark's or error word's credit, which is owed from the second cycle after the word is on the pins.
+* a retire mark's or error word's credit, which is owed from the third cycle after the word is on the pins.
 
-``*_req_credit`` carries at most one credit per cycle, so credits owed are counted and leave one per cycle.
+``*_req_credit`` carries at most one credit per cycle and, while the links are open, is high in every cycle in which a credit is owed.
 A request's credit comes back once the request has a place in a slice, so a die can have more than 512 ungranted requests in the block, but never more than 512 words waiting for a slice, and no word is ever dropped by a die that keeps to its credits.
 A word sent with no credit in hand is dropped, and the die's ``ERROR`` register flags an overflow.
 
@@ -299,7 +299,7 @@ Addresses not in the map read 0 and ignore writes.
      - ``ERROR_d``
      - RO
      - 0
-     - [15:0] error words, saturating; [16] request before the first retire mark; [17] retire mark before the watermark; [18] request before the watermark; [19] last sequence before first; [20] word with no credit (overflow)
+     - [15:0] error words, saturating; [16] request while the watermark is not valid; [17] retire mark before the watermark; [18] request before the watermark; [19] last sequence before first; [20] word with no credit (overflow)
    * - 0x20 + 4d
      - ``WATERMARK_d``
      - RO
@@ -329,7 +329,7 @@ Ingress checks each word it absorbs and records what it finds in ``ERROR_d``:
      - Action
    * - kind ``2'b10`` or ``2'b11``
      - count, drop, return the credit
-   * - request before the first retire mark after core reset
+   * - request while the die's watermark is not valid
      - flag bit 16; the request is accepted and its first sequence makes the watermark valid
    * - retire mark ``W'`` before the watermark
      - flag bit 17; the watermark is kept
