@@ -32,7 +32,7 @@ package pxa_model_pkg;
   localparam logic [31:0] ID_VALUE = 32'h5057_A001;
 
   // ERROR_d flag bits
-  localparam int FLAG_NO_MARK = 16;
+  localparam int FLAG_NO_WATERMARK = 16;
   localparam int FLAG_MARK_BEHIND = 17;
   localparam int FLAG_REQUEST_BEHIND = 18;
   localparam int FLAG_LAST_BEFORE_FIRST = 19;
@@ -112,7 +112,6 @@ package pxa_model_pkg;
     // Per-die link state as the block must see it
     bit wm_valid[DIES];
     seq_t wm[DIES];
-    bit first_word_seen[DIES];
     logic [15:0] error_count[DIES];
     logic [4:0] error_flags[DIES];
     logic [31:0] grant_count[DIES];
@@ -174,7 +173,6 @@ package pxa_model_pkg;
         open_total[d] = 0;
         wm_valid[d] = 1'b0;
         wm[d] = '0;
-        first_word_seen[d] = 1'b0;
         uncontended_next[d] = 1'b0;
         error_count[d] = '0;
         error_flags[d] = '0;
@@ -287,7 +285,7 @@ package pxa_model_pkg;
           request.open = 1'b1;
           request.uncontended = uncontended_next[die];
           if (!wm_valid[die]) begin
-            if (!first_word_seen[die]) error_flags[die][FLAG_NO_MARK - 16] = 1'b1;
+            error_flags[die][FLAG_NO_WATERMARK - 16] = 1'b1;
             wm_valid[die] = 1'b1;
             wm[die] = request.first;
           end else if (is_before(request.first, wm[die])) begin
@@ -307,7 +305,6 @@ package pxa_model_pkg;
           if (error_count[die] != 16'hFFFF) error_count[die]++;
         end
       endcase
-      first_word_seen[die] = 1'b1;
     endfunction
 
     function void observe_words(logic [DIES-1:0] valid, logic [DIES-1:0][63:0] data, logic [DIES-1:0] deliberate);

@@ -632,6 +632,15 @@ module shortwing_pxa_tb;
     reg_expect_masked(address, expected, 32'hFFFF_FFFF, name);
   endtask
 
+  // A register whose value is fixed by the case, so both the block and the model must give it
+  task automatic reg_expect_exact(logic [7:0] address, logic [31:0] expected, logic [31:0] modelled, string name);
+    logic [31:0] value;
+    reg_access(1'b0, address, 32'h0, value);
+    if (value !== expected || modelled !== expected)
+      model.fail($sformatf("register %s (0x%02h) read 0x%08h, model 0x%08h, expected 0x%08h",
+                           name, address, value, modelled, expected));
+  endtask
+
   // Registers that move with traffic read as some value between the access's start and end
   task automatic reg_expect_grants_during_traffic(int die);
     logic [31:0] low;
@@ -1572,13 +1581,131 @@ module shortwing_pxa_tb;
     end
   endfunction
 
+  // After a core reset, dd0 opens with a request and dd1 with an error word and then a request.
+  // Bit 16 follows the watermark and not the first word, so dd1's request is flagged, and dd0's
+  // second request, made after its first had made the watermark valid, is not.
+  task automatic regs_requests_before_mark();
+    seq_t start;
+    seq_t first;
+
+    core_reset_pulse(8);
+    wait_cycles(10);
+    check_link_registers();
+
+    // dd0 opens with a request
+    start = deal(1, 16);
+    first = start + 20'd3;
+    push(1, request_word(tile_in_slice(4), first, first + 20'd1, 6'd2), 0, 0, 1'b1);
+    wait_sent(100);
+    wait_cycles(4);
+    reg_expect_exact(ADDR_ERROR + 8'h4, 32'h0001_0000, model.error_value(1), "ERROR_1 after a request as dd0's first word");
+    reg_expect_exact(ADDR_WATERMARK + 8'h4, {12'h800, first}, model.watermark_value(1), "WATERMARK_1 after dd0's first request");
+    reg_write_word(ADDR_ERROR_CLEAR, 32'h0000_0002);
+    model.clear_errors(4'b0010);
+    reg_expect_exact(ADDR_ERROR + 8'h4, 32'h0, model.error_value(1), "ERROR_1 after its clear");
+    push(1, request_word(tile_in_slice(5), first + 20'd1, first + 20'd2, 6'd4), 0, 0, 1'b1);
+    wait_sent(100);
+    wait_cycles(4);
+    reg_expect_exact(ADDR_ERROR + 8'h4, 32'h0, model.error_value(1), "ERROR_1 after dd0's second request");
+    reg_expect_exact(ADDR_WATERMARK + 8'h4, {12'h800, first + 20'd1}, model.watermark_value(1), "WATERMARK_1 after dd0's second request");
+
+    // dd1 opens with an error word
+    start = deal(2, 16);
+    push(2, {2'b10, 62'(random32())}, 0, 0, 1'b1);
+    wait_sent(100);
+    wait_cycles(4);
+    reg_expect_exact(ADDR_ERROR + 8'h8, 32'h0000_0001, model.error_value(2), "ERROR_2 after an error word as dd1's first word");
+    reg_expect_exact(ADDR_WATERMARK + 8'h8, 32'h0, model.watermark_value(2), "WATERMARK_2 after dd1's error word");
+    push(2, request_word(tile_in_slice(6), start + 20'd2, start + 20'd3, 6'd1), 0, 0, 1'b1);
+    wait_sent(100);
+    wait_cycles(4);
+    reg_expect_exact(ADDR_ERROR + 8'h8, 32'h0001_0001, model.error_value(2), "ERROR_2 after dd1's request behind its error word");
+    reg_expect_exact(ADDR_WATERMARK + 8'h8, {12'h800, start + 20'd2}, model.watermark_value(2), "WATERMARK_2 after dd1's request");
+
+    mark_all();
+    drain(2000, 1'b1);
+    check_link_registers();
+  endtask
+
+  // Retire marks and error words from a die whose credits are all home: single words, a pair one
+  // cycle apart and bursts. Each word's credit must be on the die's credit pin in exactly the third
+  // cycle after the word is on the pins, with no credit in any other cycle on any die.
+  localparam int CREDIT_DELAY = 3;
+  localparam int CREDIT_WORDS = 12;
+
+  task automatic credit_return_timing(int die);
+    int offsets[CREDIT_WORDS] = '{0, 6, 12, 16, 18, 24, 25, 26, 27, 34, 35, 40};
+    bit sent_in[$];
+    logic [DIES-1:0] credit_in[$];
+    bit expected;
+    int next;
+    longint base;
+    longint first_cycle;
+    longint last_cycle;
+    longint at;
+
+    // Inputs and credits are read once they have settled after the falling edge
+    wait_sent(100);
+    wait_cycles(20);
+    #(core_period_ns / 4.0);
+    if (!model.credits_home() || req_credit != '0)
+      model.fail($sformatf("credit timing on %s: credits not all home before the first word", die_name(die)));
+
+    // Marks and the two error kinds in turn
+    base = cycle + 10;
+    foreach (offsets[i]) begin
+      case (i % 3)
+        0: push(die, retire_word(sent_mark[die]), 0, base + offsets[i]);
+        1: push(die, {2'b10, 62'(random32())}, 0, base + offsets[i], 1'b1);
+        default: push(die, {2'b11, 62'(random32())}, 0, base + offsets[i], 1'b1);
+      endcase
+    end
+
+    // From three cycles before the first word to six after the last word's credit
+    first_cycle = base - CREDIT_DELAY;
+    last_cycle = base + offsets[CREDIT_WORDS - 1] + CREDIT_DELAY + 6;
+    while (cycle < last_cycle) begin
+      @(negedge core_clk);
+      #(core_period_ns / 4.0);
+      if (cycle >= first_cycle) begin
+        sent_in.push_back(req_valid[die]);
+        credit_in.push_back(req_credit);
+      end
+    end
+
+    next = 0;
+    foreach (sent_in[k]) begin
+      at = first_cycle + k;
+      expected = next < CREDIT_WORDS && at == base + offsets[next];
+      if (expected) next++;
+      if (sent_in[k] !== expected)
+        model.fail($sformatf("credit timing on %s: req_valid %b in cycle %0d, scheduled %b",
+                             die_name(die), sent_in[k], at, expected));
+    end
+    foreach (credit_in[k]) begin
+      at = first_cycle + k;
+      expected = k >= CREDIT_DELAY && sent_in[k - CREDIT_DELAY];
+      if (credit_in[k][die] !== expected)
+        model.fail($sformatf("credit timing on %s: credit %b in cycle %0d, expected %b (req_valid %b in cycle %0d)",
+                             die_name(die), credit_in[k][die], at, expected, expected, at - CREDIT_DELAY));
+      for (int e = 0; e < DIES; e++) begin
+        if (e != die && credit_in[k][e] !== 1'b0)
+          model.fail($sformatf("credit timing on %s: %s credit in cycle %0d with nothing owed to it",
+                               die_name(die), die_name(e), at));
+      end
+    end
+    if (sent_in.size() != last_cycle - first_cycle + 1 || next != CREDIT_WORDS)
+      model.fail($sformatf("credit timing on %s: %0d cycles sampled and %0d of %0d words seen",
+                           die_name(die), sent_in.size(), next, CREDIT_WORDS));
+  endtask
+
   task automatic test_regs();
     logic [31:0] value;
     seq_t start;
     tile_t lone_tile;
     int sent;
     int starved;
-    watchdog_cycles = 8000;
+    watchdog_cycles = 10000;
 
     // Map, scratch and unmapped addresses
     reg_expect(ADDR_ID, ID_VALUE, "ID");
@@ -1666,6 +1793,13 @@ module shortwing_pxa_tb;
     push_mark(3, next_seq);
     for (int d = 0; d < 3; d++) push_mark(d, next_seq);
     drain(2000, 1'b1);
+    check_link_registers();
+
+    // Requests while the watermark is not valid
+    regs_requests_before_mark();
+
+    // Credit return of marks and error words, on every die
+    for (int d = 0; d < DIES; d++) credit_return_timing(d);
     check_link_registers();
   endtask
 
