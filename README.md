@@ -23,10 +23,10 @@ SS is the slow corner (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 |---|---|---|---|
 | Throughput, tiles spread, batches of 16 | at least 3.95 grants per cycle | 3.961 | bench `workload` (a6f27ef) |
 | Request to grant without contention | at most 10 cycles | 9, checked exactly | bench `latency` (a6f27ef) |
-| Bench runs | all pass | 12 runs, 14 tests, all pass on the RTL with the register-port and TAP changes, among them `tap_update` and `reg_reset_phase` (`runs/026`); every test checks the register handshake's bounds | `signoff` on runs 040 and 041 (2b93ca5, 51a5600); `signoff --only lock,design,bench,coverage,mutants` in CI (51a5600) |
+| Bench runs | all pass | 12 runs, 14 tests, all pass on the RTL with the register-port and TAP changes, among them `tap_update` and `reg_reset_phase` (`runs/026`); every test checks the register handshake's bounds; the `regs` run also checks the exact cycle of each retire mark's and error word's credit on every die, and `ERROR` bit 16 against the watermark's validity (c4ff5e8) | `signoff` on runs 040 and 041 (2b93ca5, 51a5600); `signoff --only lock,design,bench,coverage,mutants` in a CI run in a clean clone (c4ff5e8) |
 | Bench on netlists | all pass | every bench run on the top's synthesized and final netlists (`gatesim`, 24 items), and through the slice's netlists | `signoff` gatesim on runs 040 and 041 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20, with the same two survivors as before | `signoff --only mutants` in CI (51a5600) and on run 041 |
-| Coverage | 90% of lines and branches | 577 of 577 lines, 272 of 272 branches | `signoff --only coverage` in CI (51a5600) |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20, with the same two survivors as before | `signoff --only mutants` in a CI run in a clean clone (c4ff5e8) and on run 041 |
+| Coverage | 90% of lines and branches | 577 of 577 lines, 272 of 272 branches | `signoff --only coverage` in a CI run in a clean clone (c4ff5e8) |
 | Slice size | planned 25,000 cells | 25,043 synthesized with the clock gating (a7e96ac); 25,210 before | run 031 (`runs/022`); `runs/001` (a09dfed) |
 | Top size | planned 16,000 cells | 36,220 synthesized on run 041's RTL (slices and SRAMs as macros); `signoff` `size` passes; 7,919 um2 of standard cells routed in run 041 | `signoff` on run 041 (`runs/026`) |
 | Whole block | about 216,000 cells | 219,641 cells by sign-off's count over both levels; 269,521 standard cells routed with the slices' and the top's tree, hold and repair buffers (8 x 27,413 slice + 50,217 top), physical-only cells left out | `signoff` on run 029 (`runs/021`); `make slvt-share` on run 029 |
@@ -79,6 +79,7 @@ Open:
 * Two mutants survive within the bars: a term of the slice's clock-gate enable (`credit_away`), which with the returning credit also in the enable changes no register that a port can see, and the reset term of a lane's queue gate, which changes power only.
 * Top synthesis gives 36,220 standard cells (run 041) against the planned 16,000 (spine registers and 128 grant FIFO entries); `signoff`'s size check passes it.
 * A probe of `reg_reset_phase` with `core_ready` tied to 1 passes every bench run: within the interface's reset rule (at least 8 cycles with the clock running) the core's done level clears before the fourth `reg_clk` edge, so the bench cannot tell the flag's part from the done level's. The bench also cannot show the metastable split that the synchronizer removes, so `signoff`'s crossing check is the test for that change (`runs/026`).
+* The bench checks the credit cycle of marks and error words only from a quiet link (every credit home, nothing else owed); that `*_req_credit` is high in every cycle in which a credit is owed while credits pile up, and the cycle of a request's credit after it leaves for a slice, are not checked exactly, since the model counts credits but does not predict their cycles. The bench reads registers at least 4 cycles after a word, so the cycles from which `WATERMARK_d` and `ERROR_d` show it are not checked either.
 * `designs/shortwing_pxa.json` is an input of the top's synthesis rule, so a change to the bench's list of runs makes every top stage stale. It did so once in this round, and `make top-handoff` began to build the top again before it was stopped at global placement (`runs/026`).
 
 **Signed off by `signoff`, and every own check passes.** `pxa_slice` (run 040) and `shortwing_pxa` (run 041) each end a whole `signoff` run in `SIGNOFF PASS`, and the pending list is empty. The items above under "Open" are weaknesses and earlier runs' questions, none of them a miss of run 041.
