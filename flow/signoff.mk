@@ -26,7 +26,7 @@ define signoff_level
 	@signoff run signoff/$(1).toml $(2) --record --out $(SIGNOFF_RUNS)/$(1) -j $(SIGNOFF_JOBS) 2>&1 \
 		| tee $(SIGNOFF_RUNS)/$(1).log; \
 		last=$$(tail -n 1 $(SIGNOFF_RUNS)/$(1).log); \
-		case "$$last" in "SIGNOFF PASS") verdict=PASS ;; *) verdict="FAIL ($$last)" ;; esac; \
+		case "$$last" in "SIGNOFF PASS "*) verdict=PASS ;; *) verdict="FAIL ($$last)" ;; esac; \
 		printf '%-24s %s\n' $(1) "$$verdict" | tee -a $(SIGNOFF_VERDICTS)
 endef
 
