@@ -319,7 +319,7 @@ It runs these steps in order, each with its log in ``build/signoff_runs``, and c
    * - Step
      - Make targets or command
    * - ``build-pxa_slice``
-     - ``slice-finish``, then ``slice-abstract``
+     - ``slice-finish``, then ``slice-handoff``
    * - ``build-shortwing_pxa``
      - ``top-finish``, then ``top-handoff``
    * - ``pxa_slice``
@@ -331,7 +331,7 @@ It runs these steps in order, each with its log in ``build/signoff_runs``, and c
    * - bad inputs
      - ``own-check-cases``, ``final-check-cases``
 
-A sign-off step passes only on ``SIGNOFF PASS``.
+A sign-off step passes only when its run's last line begins ``SIGNOFF PASS`` (followed by the level and its counts).
 ``SIGNOFF OPEN`` still has rows of the pending list standing, so it counts as not passed here.
 Each step's verdict goes to ``build/signoff_runs/verdicts.txt``, and the run exits with 1 unless every step passed.
-The whole run takes hours, so it runs outside CI.
+The whole run takes hours, so it runs outside CI. From an empty build folder, with 12 threads for the layout and 8 jobs for sign-off, the build steps took 3 h 15 min and the sign-off and own-check steps 1 h 56 min (runs 042 and 043).

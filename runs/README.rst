@@ -437,3 +437,25 @@ Each run has a short record beside this file.
      - 0 (router and deck)
      - 7,919
      - ``026-reset-crossing-tap-edge-scan-enable``
+   * - 042
+     - 9bcf9e6 (the RTL, flow and constraints of runs 040 and 041), judged at 9274809
+     - slice
+     - ``make signoff`` from an empty build folder, RTL to GDS and hand-off in 35 minutes; whole ``signoff``: ``SIGNOFF PASS``, 26 passed, every recorded figure equal to run 040's
+     - +41.5 (extracted)
+     - 0
+     - +15.9 (FF, extracted)
+     - 0
+     - 0 (router and deck)
+     - 3,269
+     - ``027-make-signoff-empty-build``
+   * - 043
+     - 9bcf9e6, judged at 9274809
+     - top
+     - ``make signoff`` from synthesis on run 042's views, to hand-off in 2 h 40 min; no overflow; detailed route in five passes (19,631, 2,400, 1,337, 28, 0) and 1 h 39 min, 861,151 um; whole ``signoff``: ``SIGNOFF PASS``, 29 passed, DRC included, every recorded figure equal to run 041's
+     - +25.2 (extracted)
+     - 0
+     - +3.4 (shift, SS, extracted)
+     - 0
+     - 0 (router and deck)
+     - 7,919
+     - ``027-make-signoff-empty-build``

@@ -5,7 +5,7 @@ Raster is spread over the dies, so the quads for one screen tile can come from a
 It is one top level, `shortwing_pxa`, with the link ports, eight 256x64 SRAMs for the pending queues, the crossbar, the grant merge and control and test, around eight copies of one hardened partition, the ordering slice `pxa_slice`.
 It targets ASAP7 at 1.0 GHz.
 
-**Both levels end a whole `signoff` run in `SIGNOFF PASS` (runs 040 and 041), and every own check passes on them.** Four faults found in run 039's design were mended together and both levels laid out again from an empty build folder (`runs/026`):
+**Both levels end a whole `signoff` run in `SIGNOFF PASS` (runs 040 and 041), and every own check passes on them.** `make signoff` from an empty build folder (runs 042 and 043, `runs/027`) builds both levels again with the same figures and ends with `signoff: 15 of 15 steps passed`, both levels in `SIGNOFF PASS` and every own check passing. It took two invocations, because the first one misread the verdict line; the rule is fixed at 9274809. Four faults found in run 039's design were mended together and both levels laid out again from an empty build folder (`runs/026`):
 the register port now takes the core reset through a plain synchronizer (c438c1e), the TAP latches its instruction and the MBIST start bit on the falling edge of TCK (c438c1e), the top's `shift` mode times `scan_en` with its 4 ns budget through slice views that carry its arcs (0ba6ece), and the hand-off folder holds the constraints of all five modes (0ba6ece).
 The slice (run 040, judged at 2b93ca5) ends a whole `signoff` run in `SIGNOFF PASS` with every figure of run 035.
 The top (run 041, built at 0ba6ece and judged at 51a5600) routed to 0 violations in five passes, needed no ECO round, and ends a whole `signoff` run in `SIGNOFF PASS` (29 checks, DRC included): setup +25.2 ps at SS, hold +3.4 ps (at SS in `shift`, on a `scan_en` path), worst slew 311 ps against 320 ps, 65.2 mW. Every own check passes on it with run 040's slices, the skew across the hierarchy included (78.6 ps at SS, which runs 036 to 039 had missed).
@@ -67,6 +67,7 @@ Closed at this commit:
 * The top's core clock in three parts (specification, "Core clock tree"): a trunk of our own with taps by band and kind, the tree builder below the taps and gates only, and a balance step after it, now with the three clock corrections ahead of the balance. Routed to convergence and extracted on run 029 (3d63203, `runs/020`), it reaches all registers of the hierarchy over 77.7 ps at SS and 65.6 ps at FF (`make clock-skew` passes; run 025 read 120.3 and 88.8 ps), where the stock tree had given 510 ps on placement parasitics.
 * The top on the register-port, TAP and scan-enable changes (run 041, built at 0ba6ece from an empty build folder, `runs/026`): global route with no overflow, detailed route in five passes and 2 h 00 min with 12 threads (19,631, 2,400, 1,337, 28, 0), 861,151 um of wire. A whole `signoff` run ends in `SIGNOFF PASS`, 29 checks passed with DRC (no marker in the judged rules on the 199 windows drawn), `crossings` with each raw reset narrowed to its own synchronizer, `slack` in all five modes with `scan_en` timed in `shift`, `electrical` (worst slew 311 ps), `ir` (0.78%), `power` (65.2 mW) and `levels` on run 040. `electrical` passes on the flow's own layout, so it needs no ECO round.
 * Own checks on run 041 with run 040's slices: flat timing in every mode at both corners, the skew across the hierarchy (78.6 ps at SS, 60.6 ps at FF), SLVT share (17.9%), four-state reset on the RTL and the netlists, the scan shift through all 32 chains, IR drop at 1.25 times the virus load (VDD 1.67%, VSS 1.71%), idle power (12.9% of the workload's standard-cell power) and MBIST through the TAP on the final netlists.
+* `make signoff` from an empty build folder (runs 042 and 043, `runs/027`). The first invocation, at 9bcf9e6, built the slice in 35 minutes and the top in 2 h 40 min, to the same route as run 041 (five passes, 861,151 um). It misread the slice's `SIGNOFF PASS pxa_slice: ...` line as a failure. The second invocation, at 9274809, where the rule reads that line, found both layouts current and judged them: both levels end in `SIGNOFF PASS` with every recorded figure of runs 040 and 041, and every own check passes (`signoff: 15 of 15 steps passed`), in 1 h 56 min.
 * The hand-off folder of run 041 (`make top-handoff`): GDS, LEF, Liberty at SS, TT and FF (one corner per session), netlist, SPEF, the scan description and one SDC for each of `func`, `shift`, `capture`, `mbist` and `tap`, as read on the routed layout.
 
 Open:
@@ -82,7 +83,7 @@ Open:
 * The bench checks the credit cycle of marks and error words only from a quiet link (every credit home, nothing else owed); that `*_req_credit` is high in every cycle in which a credit is owed while credits pile up, and the cycle of a request's credit after it leaves for a slice, are not checked exactly, since the model counts credits but does not predict their cycles. The bench reads registers at least 4 cycles after a word, so the cycles from which `WATERMARK_d` and `ERROR_d` show it are not checked either.
 * `designs/shortwing_pxa.json` is an input of the top's synthesis rule, so a change to the bench's list of runs makes every top stage stale. It did so once in this round, and `make top-handoff` began to build the top again before it was stopped at global placement (`runs/026`).
 
-**Signed off by `signoff`, and every own check passes.** `pxa_slice` (run 040) and `shortwing_pxa` (run 041) each end a whole `signoff` run in `SIGNOFF PASS`, and the pending list is empty. The items above under "Open" are weaknesses and earlier runs' questions, none of them a miss of run 041.
+**Signed off by `signoff`, and every own check passes.** `pxa_slice` (runs 040 and 042) and `shortwing_pxa` (runs 041 and 043) each end a whole `signoff` run in `SIGNOFF PASS`, and the pending list is empty. The items above under "Open" are weaknesses and earlier runs' questions, none of them a miss of run 041 or 043.
 
 ### ECO scripts that run 041 does not need
 
